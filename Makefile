@@ -31,13 +31,17 @@ TREE := $(BUILD)/cts/$(DESIGN).odb
 GLOBAL := $(BUILD)/grt/$(DESIGN).odb
 ROUTED := $(BUILD)/route/final.odb
 ROUTED_SPEF := $(BUILD)/close/routed_max.spef $(BUILD)/close/routed_nom.spef $(BUILD)/close/routed_min.spef
-FINAL := $(BUILD)/close/final.odb
-FINAL_SPEF := $(BUILD)/close/final_max.spef $(BUILD)/close/final_nom.spef $(BUILD)/close/final_min.spef
+CLOSED := $(BUILD)/close/final.odb
+CLOSED_SPEF := $(BUILD)/close/final_max.spef $(BUILD)/close/final_nom.spef $(BUILD)/close/final_min.spef
+FIXED := $(BUILD)/fix/edited.odb
+FIXED_SPEF := $(BUILD)/fix/edited_max.spef $(BUILD)/fix/edited_nom.spef $(BUILD)/fix/edited_min.spef
+FINAL := $(BUILD)/fix/close/final.odb
+FINAL_SPEF := $(BUILD)/fix/close/final_max.spef $(BUILD)/fix/close/final_nom.spef $(BUILD)/fix/close/final_min.spef
 GDS := $(BUILD)/gds/$(DESIGN).gds
 VIEWS := $(BUILD)/views/$(DESIGN).v
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan pdn place scan cts grt route close gds views check-clocks gate gate-synth signoff signoff-base ci check-floorplan signoff-early FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route close fix gds views check-clocks gate gate-synth signoff signoff-base ci check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -86,10 +90,22 @@ $(SCRATCH)/route.stamp: flow/route.tcl $(KIT) $(GLOBAL) FORCE
 $(SCRATCH)/extract.stamp: flow/extract.tcl $(KIT) $(ROUTED) FORCE
 	$(call stamp)
 
-$(SCRATCH)/extract_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
+$(SCRATCH)/extract_final.stamp: flow/extract.tcl $(KIT) $(CLOSED) FORCE
 	$(call stamp)
 
 $(SCRATCH)/close.stamp: flow/close.tcl $(KIT) $(SDC) $(ROUTED) $(ROUTED_SPEF) FORCE
+	$(call stamp)
+
+$(SCRATCH)/fix.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl $(KIT) $(SDC) $(CLOSED) $(CLOSED_SPEF) FORCE
+	$(call stamp)
+
+$(SCRATCH)/extract_fix.stamp: flow/extract.tcl $(KIT) $(FIXED) FORCE
+	$(call stamp)
+
+$(SCRATCH)/fix_close.stamp: flow/close.tcl $(KIT) $(SDC) $(FIXED) $(FIXED_SPEF) FORCE
+	$(call stamp)
+
+$(SCRATCH)/extract_fix_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
 	$(call stamp)
 
 $(SCRATCH)/gds.stamp: flow/gds.py $(FINAL) FORCE
@@ -136,7 +152,8 @@ scan: $(SCANNED)
 cts: $(TREE)
 grt: $(GLOBAL)
 route: $(ROUTED)
-close: $(FINAL)
+close: $(CLOSED)
+fix: $(FINAL)
 gds: $(GDS)
 views: $(VIEWS)
 
@@ -165,56 +182,82 @@ $(ROUTED): $(SCRATCH)/route.stamp
 	@grep -E '^[0-9:]+ route:' $(BUILD)/route/route.log
 
 # Parasitics at the three corners, side by side: $(1) the database, $(2) the
-# file prefix under close/
+# file prefix, $(3) the folder
 define extract
-	@mkdir -p $(BUILD)/close
+	@mkdir -p $(3)
 	@for rules in max nom min; do \
-	  RULES=$$rules DATABASE=$(1) SPEF=$(BUILD)/close/$(2)_$$rules.spef THREADS=4 \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/close/extract_$(2)_$$rules.log 2>&1 & \
+	  RULES=$$rules DATABASE=$(1) SPEF=$(3)/$(2)_$$rules.spef THREADS=4 \
+	    $(OPENROAD) flow/extract.tcl > $(3)/extract_$(2)_$$rules.log 2>&1 & \
 	done; \
 	status=0; for job in 1 2 3; do wait -n || status=1; done; \
-	for rules in max nom min; do grep -E '^[0-9:]+ extract:' $(BUILD)/close/extract_$(2)_$$rules.log || { tail -5 $(BUILD)/close/extract_$(2)_$$rules.log; status=1; }; done; \
+	for rules in max nom min; do grep -E '^[0-9:]+ extract:' $(3)/extract_$(2)_$$rules.log || { tail -5 $(3)/extract_$(2)_$$rules.log; status=1; }; done; \
 	exit $$status
 endef
 
 $(ROUTED_SPEF) &: $(SCRATCH)/extract.stamp
-	$(call extract,$(ROUTED),routed)
+	$(call extract,$(ROUTED),routed,$(BUILD)/close)
 
-$(FINAL_SPEF) &: $(SCRATCH)/extract_final.stamp
-	$(call extract,$(FINAL),final)
+$(CLOSED_SPEF) &: $(SCRATCH)/extract_final.stamp
+	$(call extract,$(CLOSED),final,$(BUILD)/close)
 
-# Timing closure on the routed database: repair and route the changes again
+$(FIXED_SPEF) &: $(SCRATCH)/extract_fix.stamp
+	$(call extract,$(FIXED),edited,$(BUILD)/fix)
+
+$(FINAL_SPEF) &: $(SCRATCH)/extract_fix_final.stamp
+	$(call extract,$(FINAL),final,$(BUILD)/fix/close)
+
 # Timing closure on the routed database, in rounds of repair, routing and
-# extraction until the extracted timing is met, two rounds at most
-$(FINAL): $(SCRATCH)/close.stamp
-	@mkdir -p $(BUILD)/close
-	@rm -f $(BUILD)/close/final.odb $(BUILD)/close/final.def $(BUILD)/close/round_*
-	@database=$(ROUTED); spef=$(BUILD)/close/routed; round=1; \
+# extraction until the extracted timing is met: $(1) the start database,
+# $(2) its parasitics' prefix, $(3) the build folder of the rounds, whose
+# close/ receives them, $(4) the last round that repairs
+define close_rounds
+	@mkdir -p $(3)/close
+	@rm -f $(3)/close/final.odb $(3)/close/final.def $(3)/close/round_*
+	@database=$(1); spef=$(2); round=1; \
 	while :; do \
-	  ROUND=$$round INPUT_DB=$$database INPUT_SPEF=$$spef $(OPENROAD) flow/close.tcl > $(BUILD)/close/close_$$round.log 2>&1 \
-	    || { tail -20 $(BUILD)/close/close_$$round.log; exit 1; }; \
-	  grep -E '^[0-9:]+ close:' $(BUILD)/close/close_$$round.log; \
-	  [ -f $(BUILD)/close/final.odb ] && break; \
+	  BUILD_DIR=$(3) ROUND=$$round LAST_ROUND=$(4) INPUT_DB=$$database INPUT_SPEF=$$spef $(OPENROAD) flow/close.tcl > $(3)/close/close_$$round.log 2>&1 \
+	    || { tail -20 $(3)/close/close_$$round.log; exit 1; }; \
+	  grep -E '^[0-9:]+ close:' $(3)/close/close_$$round.log; \
+	  [ -f $(3)/close/final.odb ] && break; \
 	  for rules in max nom min; do \
-	    RULES=$$rules DATABASE=$(BUILD)/close/round_$$round.odb SPEF=$(BUILD)/close/round_$${round}_$$rules.spef THREADS=4 \
-	      $(OPENROAD) flow/extract.tcl > $(BUILD)/close/extract_round_$${round}_$$rules.log 2>&1 & \
+	    RULES=$$rules DATABASE=$(3)/close/round_$$round.odb SPEF=$(3)/close/round_$${round}_$$rules.spef THREADS=4 \
+	      $(OPENROAD) flow/extract.tcl > $(3)/close/extract_round_$${round}_$$rules.log 2>&1 & \
 	  done; \
 	  status=0; for job in 1 2 3; do wait -n || status=1; done; \
-	  [ $$status = 0 ] || { tail -5 $(BUILD)/close/extract_round_$${round}_*.log; exit 1; }; \
-	  database=$(BUILD)/close/round_$$round.odb; spef=$(BUILD)/close/round_$$round; round=$$((round + 1)); \
+	  [ $$status = 0 ] || { tail -5 $(3)/close/extract_round_$${round}_*.log; exit 1; }; \
+	  database=$(3)/close/round_$$round.odb; spef=$(3)/close/round_$$round; round=$$((round + 1)); \
 	done
+endef
+
+# Two rounds from the routed database
+$(CLOSED): $(SCRATCH)/close.stamp
+	$(call close_rounds,$(ROUTED),$(BUILD)/close/routed,$(BUILD),2)
+
+# The last violations: nets whose routed detours break the slew limit or
+# the antenna rule get buffers along their route (flow/fix.tcl), and one
+# closure round judges and repairs the result
+$(FIXED): $(SCRATCH)/fix.stamp
+	@mkdir -p $(BUILD)/fix
+	INPUT_DB=$(CLOSED) INPUT_SPEF=$(BUILD)/close/final INPUT_ANTENNA=$(BUILD)/close/antenna.txt $(OPENROAD) flow/fix.tcl > $(BUILD)/fix/fix.log 2>&1 \
+	  || { tail -20 $(BUILD)/fix/fix.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix.log
+	$(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/fix/fix_antenna.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix_antenna.log
+
+$(FINAL): $(SCRATCH)/fix_close.stamp
+	$(call close_rounds,$(FIXED),$(BUILD)/fix/edited,$(BUILD)/fix,1)
 
 # Stream out
 $(GDS): $(SCRATCH)/gds.stamp
 	@mkdir -p $(BUILD)/gds
-	$(PYTHON) flow/gds.py > $(BUILD)/gds/gds.log 2>&1 || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
+	DEF=$(BUILD)/fix/close/final.def $(PYTHON) flow/gds.py > $(BUILD)/gds/gds.log 2>&1 || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
 	@grep -E '^[0-9:]+ gds:' $(BUILD)/gds/gds.log
 
 # Hand-off views: abstract, netlist, parasitics, timing models and SDC
 $(VIEWS): $(SCRATCH)/views.stamp
 	@mkdir -p $(BUILD)/views
 	@for view in abstract slow typical fast; do \
-	  VIEW=$$view $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
+	  VIEW=$$view DATABASE=$(FINAL) SPEF_PREFIX=$(BUILD)/fix/close/final $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(BUILD)/views/views_$$view.log; \
 	done
 
@@ -230,13 +273,14 @@ gate: $(VIEWS) $(SCANNED)
 	python3 tb/gate/run_scan.py $(VIEWS) $(BUILD)/scan/chains.txt
 
 # Clock insertion delay and skew per clock, one corner a session, after the
-# tree on placement parasitics and after closure on the extracted ones
+# tree on placement parasitics and on the final database's extraction
 check-clocks: $(TREE) $(FINAL_SPEF)
 	@for stage in cts close; do \
 	  for corner in slow typical fast; do \
-	    STAGE=$$stage CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl > $(BUILD)/$$stage/check_clocks_$$corner.log 2>&1 \
-	      || { tail -5 $(BUILD)/$$stage/check_clocks_$$corner.log; exit 1; }; \
-	    echo "$$stage $$corner"; sed -n '3,4p' $(BUILD)/$$stage/clocks_$$corner.txt; \
+	    dir=$(BUILD); [ $$stage = close ] && dir=$(BUILD)/fix; \
+	    BUILD_DIR=$$dir STAGE=$$stage CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl > $$dir/$$stage/check_clocks_$$corner.log 2>&1 \
+	      || { tail -5 $$dir/$$stage/check_clocks_$$corner.log; exit 1; }; \
+	    echo "$$stage $$corner"; sed -n '3,4p' $$dir/$$stage/clocks_$$corner.txt; \
 	  done; \
 	done
 
@@ -260,6 +304,7 @@ signoff-eco%: eco%-gds eco%-views
 	    || { tail -5 $(BUILD)/eco$*/check_clocks_$$corner.log; exit 1; }; \
 	done
 	CHECK_DB=$(BUILD)/eco$*/final.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) eco$*-except
 	signoff run signoff/$(DESIGN)_eco$*.toml
 
 # Floorplan and scan targets on the placed design

@@ -32,7 +32,7 @@ $(SCRATCH)/$(1)_src.stamp: $(ECO_COPIED) $(2) FORCE
 $(SCRATCH)/$(1)_synth.stamp: flow/synth.tcl $(KIT) signoff/$(DESIGN).limits.toml $(SCRATCH)/$(1)_src.stamp $(BUILD)/$(1)/src/design.json FORCE
 	$$(call stamp)
 
-$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py $(KIT) $(SDC) $(3) $(4) $(5) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
+$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl $(KIT) $(SDC) $(3) $(4) $(5) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
 	$$(call stamp)
 
 $(SCRATCH)/$(1)_extract.stamp: flow/extract.tcl $(KIT) $(BUILD)/$(1)/final.odb FORCE
@@ -70,21 +70,32 @@ $(BUILD)/$(1)/synth/$(DESIGN).v: $(SCRATCH)/$(1)_synth.stamp
 # Patch the routed database in two rounds. The first round repairs before
 # the new nets are routed, so that it sees no wire on them: in revision 1 it
 # left slews of 2 to 9 ns on long new nets. The second round finds no edit
-# and repairs with the parasitics extracted from the first.
+# and repairs with the parasitics extracted from the first. The last
+# violations are then fixed as on the base (flow/fix.tcl and one closure
+# round), and the result is the revision's final database.
 $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
-	@mkdir -p $(BUILD)/$(1)/round_1
+	@mkdir -p $(BUILD)/$(1)/round_1 $(BUILD)/$(1)/round_2 $(BUILD)/$(1)/fix
+	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/chains.txt
 	BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(3) START_SPEF="$(4)" CHAINS=$(5) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_1/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_1/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_1/eco.log
-	@for rules in max nom min; do \
-	  RULES=$$$$rules DATABASE=$(BUILD)/$(1)/round_1/final.odb SPEF=$(BUILD)/$(1)/round_1/final_$$$$rules.spef THREADS=4 \
-	    $(OPENROAD) flow/extract.tcl > $(BUILD)/$(1)/round_1/extract_$$$$rules.log 2>&1 || { tail -5 $(BUILD)/$(1)/round_1/extract_$$$$rules.log; exit 1; }; \
-	done
-	BUILD_DIR=$(BUILD)/$(1) REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
+	$$(call extract,$(BUILD)/$(1)/round_1/final.odb,final,$(BUILD)/$(1)/round_1)
+	BUILD_DIR=$(BUILD)/$(1)/round_2 REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
 	  START_SPEF="$(BUILD)/$(1)/round_1/final_max.spef $(BUILD)/$(1)/round_1/final_nom.spef $(BUILD)/$(1)/round_1/final_min.spef" \
 	  CHAINS=$(BUILD)/$(1)/round_1/chains.txt PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
-	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/eco.log
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_2/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_2/eco.log; exit 1; }
+	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_2/eco.log
+	$$(call extract,$(BUILD)/$(1)/round_2/final.odb,final,$(BUILD)/$(1)/round_2)
+	BUILD_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/round_2/final.odb INPUT_SPEF=$(BUILD)/$(1)/round_2/final INPUT_ANTENNA=$(BUILD)/$(1)/round_2/antenna.txt \
+	  $(OPENROAD) flow/fix.tcl > $(BUILD)/$(1)/fix/fix.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix.log
+	BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix_antenna.log
+	$$(call extract,$(BUILD)/$(1)/fix/edited.odb,edited,$(BUILD)/$(1)/fix)
+	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,1)
+	cp $(BUILD)/$(1)/round_2/chains.txt $(BUILD)/$(1)/chains.txt
+	cp $(BUILD)/$(1)/fix/close/final.def $(BUILD)/$(1)/final.def
+	cp $(BUILD)/$(1)/fix/close/final.odb $(BUILD)/$(1)/final.odb
 
 # Parasitics at the three corners, one after the other
 $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef &: $(SCRATCH)/$(1)_extract.stamp
@@ -113,3 +124,13 @@ endef
 $(eval $(call eco_revision,eco1,$(ECO1_PATCHES),$(ECO1_START),$(ECO1_START_SPEF),$(ECO1_START_CHAINS)))
 $(eval $(call eco_revision,eco2,$(ECO2_PATCHES),$(ECO2_START),$(ECO2_START_SPEF),$(ECO2_START_CHAINS)))
 $(ECO2_START_CHAINS): $(ECO2_START) ;
+
+# The except list of each revision's frozen table, from its start and final
+# databases, spliced between the markers of its sign-off configuration
+.PHONY: eco1-except eco2-except
+eco1-except: $(BUILD)/eco1/final.odb
+	START=$(ECO1_START) FINAL=$(BUILD)/eco1/final.odb OUT=$(BUILD)/eco1/except.toml $(OPENROAD) flow/frozen_except.tcl | grep '^frozen_except:'
+	python3 flow/splice_except.py signoff/$(DESIGN)_eco1.toml $(BUILD)/eco1/except.toml
+eco2-except: $(BUILD)/eco2/final.odb
+	START=$(ECO2_START) FINAL=$(BUILD)/eco2/final.odb OUT=$(BUILD)/eco2/except.toml $(OPENROAD) flow/frozen_except.tcl | grep '^frozen_except:'
+	python3 flow/splice_except.py signoff/$(DESIGN)_eco2.toml $(BUILD)/eco2/except.toml

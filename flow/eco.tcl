@@ -432,6 +432,22 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# Clones of each clock gate, which the clock tree stage names GATE_clone_N
+set clones_of {}
+foreach candidate [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$candidate getMaster] getName]]} {
+    dict lappend clones_of [$candidate getName]
+  }
+}
+foreach candidate [$block getInsts] {
+  if {[regexp {^(.*)_clone_\d+$} [$candidate getName]]} {
+    regexp {^(.*)_clone_\d+$} [$candidate getName] -> stem
+    if {[dict exists $clones_of $stem]} {
+      dict lappend clones_of $stem $candidate
+    }
+  }
+}
+
 dict for {name source} $clocks {
   set inst [dict get $new_cells $name]
   lassign $source kind parent
@@ -441,8 +457,13 @@ dict for {name source} $clocks {
       set net [nearest_net [clock_leaves [[$block findBTerm $parent] getNet]] [center $inst] $pattern]
     }
     gate {
+      # The gate's branches are its own and those of its clones
       set gate [find_inst $parent]
-      set net [nearest_net [clock_leaves [[$gate findITerm GCLK] getNet]] [center $inst] $pattern]
+      set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+      foreach clone [dict get $clones_of [$gate getName]] {
+        lappend leaves {*}[clock_leaves [[$clone findITerm GCLK] getNet]]
+      }
+      set net [nearest_net $leaves [center $inst] $pattern]
     }
     new {
       set net [[[dict get $new_cells $parent] findITerm GCLK] getNet]
@@ -688,7 +709,33 @@ set new_ties [lmap inst $changed {expr {[[$inst getMaster] getName] eq $tie_cell
 if {[llength $new_ties]} {
   set_placement_padding -instances $new_ties -left 1 -right 1
 }
-detailed_placement
+# A resized cell that finds no room within the placer's reach (DPL-0036)
+# goes back to its start master, and the legalization is run again; a new
+# cell that finds none stops the run
+set reverted 0
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output]
+  if {![llength $names] || $attempt > 3} {
+    error "eco: detailed_placement failed: $message"
+  }
+  foreach {- name} $names {
+    set inst [find_inst $name]
+    if {$inst eq "NULL" || ![dict exists $before [$inst getName]]} {
+      error "eco: new cell $name finds no legal place"
+    }
+    set master [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+    if {[$master getName] eq [[$inst getMaster] getName]} {
+      error "eco: $name finds no legal place at its start size"
+    }
+    $inst swapMaster $master
+    incr reverted
+    progress "eco: $name has no legal place after its resize and goes back to [$master getName]"
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

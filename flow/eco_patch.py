@@ -255,9 +255,25 @@ def sinks(netlist):
     return found
 
 
+# The clock tree stage clones each clock gate to its branch groups as
+# NAME_clone_N, on the gate's own clock, enable and scan enable nets, so a
+# clone stands for its gate
+CLONE = re.compile(r"^(.*)_clone_\d+$")
+
+
+def original_gate(netlist, name):
+    match = CLONE.match(name)
+    if match and match.group(1) in netlist.cells and netlist.kind(match.group(1)) == "gate":
+        return match.group(1)
+    return name
+
+
 def clock_source(netlist, name):
     pin = {"flop": "CLK", "gate": "CLK", "macro": "clk0"}[netlist.kind(name)]
-    return netlist.source(netlist.through_buffers(netlist.bit(name, pin)))
+    origin = netlist.source(netlist.through_buffers(netlist.bit(name, pin)))
+    if origin is not None and origin[0] == "gate":
+        origin = (origin[0], original_gate(netlist, origin[1])) + tuple(origin[2:])
+    return origin
 
 
 def main():
@@ -289,6 +305,12 @@ def main():
         fail("the ports differ between the netlists")
     for name, cell in base.cells.items():
         kind = base.kind(name)
+        if kind == "gate" and original_gate(base, name) != name:
+            gate = original_gate(base, name)
+            for pin in ("CLK", "GATE", "SCE"):
+                if base.through_buffers(base.bit(name, pin)) != base.through_buffers(base.bit(gate, pin)):
+                    fail(f"{name} is named as a clone of {gate} but its {pin} differs")
+            continue
         if kind in ("flop", "gate", "macro"):
             if name not in patched.cells:
                 fail(f"{name} is gone from the patched netlist, which this flow does not remove")

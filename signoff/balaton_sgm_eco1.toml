@@ -78,8 +78,9 @@ reason = "the SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
 # outline, placement and the clock tree stay as they are, except for the
 # cells below.
 [frozen]
-start = "build/close/final.odb"
+start = "build/fix/close/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except list: begin (written by make eco1-except, see flow/frozen_except.tcl)
 except = [
   "u_aggregator.s4_edge_reg", "u_aggregator.s5_edge_reg", "u_census.s3_edge_reg",
   "u_regs.cfg_edge_threshold[0]_reg", "u_regs.cfg_edge_threshold[1]_reg", "u_regs.cfg_edge_threshold[2]_reg",
@@ -111,6 +112,7 @@ except = [
   "wire26083", "wire26087", "wire26096", "wire26109",
 ]
 reason = "The 37 flip-flops of the edge threshold and the edge flag are new sinks on existing clock leaves. The 54 gates of the old read, transfer-request and P2 cones are swept, and 46 cells that slew and setup repair resized moved to fit."
+# except list: end
 
 [[goal]]
 figure = "cells_moved"

@@ -80,8 +80,10 @@ reason = "the SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
 [frozen]
 start = "build/eco1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except list: begin (written by make eco2-except, see flow/frozen_except.tcl)
 except = []
 reason = "The cells that revision 2 adds to the clock tree, sweeps or moves are listed here from its run."
+# except list: end
 
 [[goal]]
 figure = "cells_moved"

@@ -1,0 +1,72 @@
+# The cells that an ECO revision changes against its start database, for
+# the except list of its frozen table: new flip-flops and clock gates (new
+# sinks of the clock tree), removed cells, and cells moved or resized. Fill, decap, tap
+# and diode cells are physical only and are left out.
+#
+# START and FINAL are the two databases, OUT the TOML fragment to write.
+# flow/eco.mk splices the fragment into signoff/balaton_sgm_ecoN.toml
+# between its "except list" markers (make ecoN-except).
+
+source flow/kit.tcl
+
+proc load {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(fill|decap|tapvpwrvgnd|diode)_} $master]} continue
+    dict set cells [$inst getName] [list $master [$inst getLocation]]
+  }
+  return $cells
+}
+
+set start [load $::env(START)]
+set final [load $::env(FINAL)]
+set sinks {}
+set removed {}
+set moved {}
+dict for {name state} $final {
+  if {![dict exists $start $name]} {
+    if {[regexp {__(s?df|s?dlclkp)} [lindex $state 0]]} {
+      lappend sinks $name
+    }
+  } elseif {[dict get $start $name] ne $state} {
+    lappend moved $name
+  }
+}
+dict for {name state} $start {
+  if {![dict exists $final $name]} {
+    lappend removed $name
+  }
+}
+
+proc quoted {names} {
+  set lines {}
+  set line "  "
+  foreach name [lsort $names] {
+    set item "\"[string map {\\ ""} $name]\", "
+    if {[string length $line] + [string length $item] > 100} {
+      lappend lines [string trimright $line]
+      set line "  "
+    }
+    append line $item
+  }
+  if {[string trim $line] ne ""} {
+    lappend lines [string trimright $line]
+  }
+  return [join $lines "\n"]
+}
+
+set channel [open $::env(OUT) w]
+puts $channel "except = \["
+foreach names [list $sinks $removed $moved] {
+  if {[llength $names]} {
+    puts $channel [quoted $names]
+  }
+}
+puts $channel "\]"
+puts $channel "reason = \"Written by flow/frozen_except.tcl from the revision's run: [llength $sinks] new flip-flops and clock gates are new sinks on existing clock leaves, [llength $removed] gates of the replaced cones are swept, and [llength $moved] existing cells were moved or resized by the repair or moved to make room.\""
+close $channel
+puts "frozen_except: [llength $sinks] new sinks, [llength $removed] removed, [llength $moved] moved"

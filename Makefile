@@ -35,8 +35,9 @@ CLOSED := $(BUILD)/close/final.odb
 CLOSED_SPEF := $(BUILD)/close/final_max.spef $(BUILD)/close/final_nom.spef $(BUILD)/close/final_min.spef
 FIXED := $(BUILD)/fix/edited.odb
 FIXED_SPEF := $(BUILD)/fix/edited_max.spef $(BUILD)/fix/edited_nom.spef $(BUILD)/fix/edited_min.spef
-FINAL := $(BUILD)/fix/close/final.odb
-FINAL_SPEF := $(BUILD)/fix/close/final_max.spef $(BUILD)/fix/close/final_nom.spef $(BUILD)/fix/close/final_min.spef
+FIXED_CLOSED := $(BUILD)/fix/close/final.odb
+FINAL := $(BUILD)/fix/final.odb
+FINAL_SPEF := $(BUILD)/fix/final_max.spef $(BUILD)/fix/final_nom.spef $(BUILD)/fix/final_min.spef
 GDS := $(BUILD)/gds/$(DESIGN).gds
 VIEWS := $(BUILD)/views/$(DESIGN).v
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -103,6 +104,9 @@ $(SCRATCH)/extract_fix.stamp: flow/extract.tcl $(KIT) $(FIXED) FORCE
 	$(call stamp)
 
 $(SCRATCH)/fix_close.stamp: flow/close.tcl $(KIT) $(SDC) $(FIXED) $(FIXED_SPEF) FORCE
+	$(call stamp)
+
+$(SCRATCH)/fix2.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl $(KIT) $(SDC) $(FIXED_CLOSED) FORCE
 	$(call stamp)
 
 $(SCRATCH)/extract_fix_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
@@ -204,7 +208,7 @@ $(FIXED_SPEF) &: $(SCRATCH)/extract_fix.stamp
 	$(call extract,$(FIXED),edited,$(BUILD)/fix)
 
 $(FINAL_SPEF) &: $(SCRATCH)/extract_fix_final.stamp
-	$(call extract,$(FINAL),final,$(BUILD)/fix/close)
+	$(call extract,$(FINAL),final,$(BUILD)/fix)
 
 # Timing closure on the routed database, in rounds of repair, routing and
 # extraction until the extracted timing is met: $(1) the start database,
@@ -244,20 +248,38 @@ $(FIXED): $(SCRATCH)/fix.stamp
 	$(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/fix/fix_antenna.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix_antenna.log
 
-$(FINAL): $(SCRATCH)/fix_close.stamp
+$(FIXED_CLOSED): $(SCRATCH)/fix_close.stamp
 	$(call close_rounds,$(FIXED),$(BUILD)/fix/edited,$(BUILD)/fix,1)
+
+# A second pass of the same, from the first pass's closed database and its
+# last extraction, for what the first pass's repair left (fix-1: one net at
+# 0.80 ns). The second pass is in fix/fix/, and its result is copied to
+# fix/final.odb, the final database.
+$(FINAL): $(SCRATCH)/fix2.stamp
+	@mkdir -p $(BUILD)/fix/fix
+	@rm -f $(BUILD)/fix/final.odb $(BUILD)/fix/final.def
+	spef=$(BUILD)/fix/close/round_1; [ -f $${spef}_max.spef ] || spef=$(BUILD)/fix/edited; \
+	BUILD_DIR=$(BUILD)/fix INPUT_DB=$(FIXED_CLOSED) INPUT_SPEF=$$spef INPUT_ANTENNA=$(BUILD)/fix/close/antenna.txt \
+	  $(OPENROAD) flow/fix.tcl > $(BUILD)/fix/fix/fix.log 2>&1 || { tail -20 $(BUILD)/fix/fix/fix.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix/fix.log
+	BUILD_DIR=$(BUILD)/fix $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/fix/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/fix/fix/fix_antenna.log; exit 1; }
+	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix/fix_antenna.log
+	$(call extract,$(BUILD)/fix/fix/edited.odb,edited,$(BUILD)/fix/fix)
+	$(call close_rounds,$(BUILD)/fix/fix/edited.odb,$(BUILD)/fix/fix/edited,$(BUILD)/fix/fix,1)
+	cp $(BUILD)/fix/fix/close/final.def $(BUILD)/fix/final.def
+	cp $(BUILD)/fix/fix/close/final.odb $(BUILD)/fix/final.odb
 
 # Stream out
 $(GDS): $(SCRATCH)/gds.stamp
 	@mkdir -p $(BUILD)/gds
-	DEF=$(BUILD)/fix/close/final.def $(PYTHON) flow/gds.py > $(BUILD)/gds/gds.log 2>&1 || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
+	DEF=$(BUILD)/fix/final.def $(PYTHON) flow/gds.py > $(BUILD)/gds/gds.log 2>&1 || { tail -20 $(BUILD)/gds/gds.log; exit 1; }
 	@grep -E '^[0-9:]+ gds:' $(BUILD)/gds/gds.log
 
 # Hand-off views: abstract, netlist, parasitics, timing models and SDC
 $(VIEWS): $(SCRATCH)/views.stamp
 	@mkdir -p $(BUILD)/views
 	@for view in abstract slow typical fast; do \
-	  VIEW=$$view DATABASE=$(FINAL) SPEF_PREFIX=$(BUILD)/fix/close/final $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
+	  VIEW=$$view DATABASE=$(FINAL) SPEF_PREFIX=$(BUILD)/fix/final $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(BUILD)/views/views_$$view.log; \
 	done
 
@@ -278,7 +300,8 @@ check-clocks: $(TREE) $(FINAL_SPEF)
 	@for stage in cts close; do \
 	  for corner in slow typical fast; do \
 	    dir=$(BUILD); [ $$stage = close ] && dir=$(BUILD)/fix; \
-	    BUILD_DIR=$$dir STAGE=$$stage CORNER=$$corner $(OPENROAD) flow/check_clocks.tcl > $$dir/$$stage/check_clocks_$$corner.log 2>&1 \
+	    BUILD_DIR=$$dir STAGE=$$stage CORNER=$$corner CHECK_DB=$$( [ $$stage = close ] && echo $(FINAL) || echo $(TREE) ) SPEF_DIR=$(BUILD)/fix \
+	      $(OPENROAD) flow/check_clocks.tcl > $$dir/$$stage/check_clocks_$$corner.log 2>&1 \
 	      || { tail -5 $$dir/$$stage/check_clocks_$$corner.log; exit 1; }; \
 	    echo "$$stage $$corner"; sed -n '3,4p' $$dir/$$stage/clocks_$$corner.txt; \
 	  done; \

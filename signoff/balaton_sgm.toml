@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/balaton_sgm.v"
-odb = "build/fix/close/final.odb"
+odb = "build/fix/final.odb"
 gds = "build/gds/balaton_sgm.gds"
 
 # Cost store and line buffers. The layout is made with a run-time copy of

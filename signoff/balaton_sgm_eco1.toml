@@ -78,7 +78,7 @@ reason = "the SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
 # outline, placement and the clock tree stay as they are, except for the
 # cells below.
 [frozen]
-start = "build/fix/close/final.odb"
+start = "build/fix/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list: begin (written by make eco1-except, see flow/frozen_except.tcl)
 except = [

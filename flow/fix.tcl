@@ -368,7 +368,13 @@ set touched_nets {}
 set moved_diodes 0
 set net_report [open $out_dir/nets.txt w]
 puts $net_report [format "%-44s %-10s %-6s %9s %8s %7s  %s" net reason kind routed_um buffers diodes driver]
+# Buffer and net names go on from the last pass's, so that none is reused
 set counter 0
+foreach inst [$block getInsts] {
+  if {[regexp {^fix_buffer_(\d+)$} [$inst getName] -> number] && $number > $counter} {
+    set counter $number
+  }
+}
 dict for {name target} $targets {
   lassign $target reason failing_pin
   set net [$block findNet $name]

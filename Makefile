@@ -42,7 +42,7 @@ GDS := $(BUILD)/gds/$(DESIGN).gds
 VIEWS := $(BUILD)/views/$(DESIGN).v
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan pdn place scan cts grt route close fix gds views check-clocks gate gate-synth signoff signoff-base ci check-floorplan signoff-early FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route close fix picture gds views check-clocks gate gate-synth signoff signoff-base ci check-floorplan signoff-early FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -282,6 +282,10 @@ $(VIEWS): $(SCRATCH)/views.stamp
 	  VIEW=$$view DATABASE=$(FINAL) SPEF_PREFIX=$(BUILD)/fix/final $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(BUILD)/views/views_$$view.log; \
 	done
+
+# Picture of the final database, by unit, into fix/close/
+picture: $(FINAL)
+	BUILD_DIR=$(BUILD)/fix STAGE=close DATABASE=$(FINAL) $(OPENROAD) flow/picture.tcl | grep 'picture:'
 
 # Own gate-level checks: reset and latency on the synthesized netlist, and
 # all three on the final one

@@ -11,6 +11,10 @@ set database $build_dir/$stage/$design.odb
 if {$stage in {route close}} {
   set database $build_dir/$stage/final.odb
 }
+# DATABASE names another database, such as the last-violation stage's
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
 read_db $database
 
 set block [ord::get_db_block]

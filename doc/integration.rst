@@ -143,9 +143,9 @@ the far corner of the core, so that it stays under 5.09 ns at ss_100C_1v60.
 After the clock tree stage (run cts-4, placement parasitics) the mean
 insertion delay of ``pix_clk`` was 4.468 ns at ss_100C_1v60, 2.586 ns at
 tt_025C_1v80 and 1.790 ns at ff_n40C_1v95, and that of ``hclk`` was
-1.459 ns at ss_100C_1v60. On the routed and closed block (run close-3,
-extracted parasitics) it is 4.261, 2.406 and 1.583 ns for ``pix_clk`` and
-1.424, 0.784 and 0.524 ns for ``hclk``.
+1.459 ns at ss_100C_1v60. On the final database (run fix-2, extracted
+parasitics) it is 4.259, 2.405 and 1.582 ns for ``pix_clk`` and 1.424,
+0.784 and 0.524 ns for ``hclk``.
 
 Port budgets
 ------------
@@ -214,9 +214,11 @@ limit of 0.75 ns on all nets, the port nets included.
 
 Sign-off holds the port registers of ``pix_clk`` within 0.5 ns of their mean
 arrival at each corner, and those of ``hclk`` within 0.6 ns (3% of the
-period, at least 0.5 ns). In ``shift`` the window is 1.2 ns. Run close-3
-misses the ``pix_clk`` window at ss_100C_1v60 by one register of the cost
-store, 0.704 ns after the mean. The
+period, at least 0.5 ns). In ``shift`` the window is 1.2 ns. The final
+database (run fix-2) meets both windows at every corner in sign-off; run
+close-3 had missed the ``pix_clk`` window by one register of the cost store,
+0.704 ns after the mean, behind a clock net that the router had taken round
+a macro column. The
 timing models are written from the routed database, so they carry the
 arrival at each port register, whatever the spread.
 
@@ -292,7 +294,8 @@ pitch, and the ``VPWR`` and ``VGND`` straps alternate. A macro grid joins each
 SRAM's met4 ring to the straps above it.
 
 The specification limits the static IR drop to 3% on each rail, and the drops
-of the block and the top add. Run close-2 gave these figures:
+of the block and the top add. Run fix-2, the final database, gave these
+figures in sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -301,14 +304,14 @@ of the block and the top add. Run close-2 gave these figures:
      - ``VPWR``
      - ``VGND``
    * - Static IR drop in the block
-     - 0.199%
+     - 0.198%
      - 0.196%
    * - Left to the top's grid up to the straps
      - 2.80%
      - 2.80%
 
-The block takes 190.9 mW at tt_025C_1v80 on the workload run of the
-testbench, about 106 mA at 1.80 V. The SRAM's power comes from its view and
+The block takes 181.6 mW at tt_025C_1v80 on the workload run of the
+testbench, about 101 mA at 1.80 V. The SRAM's power comes from its view and
 from the 5 mW for each macro that the specification gives, so both power and
 IR drop are estimates. The analysis holds each met5 pin shape of a net at the
 ideal supply, the shorter shapes beside the straps included, so the figure

@@ -241,6 +241,27 @@ it are estimates. Hold figures are before any hold repair.
      - 0
      - 0 router violations, 1 antenna fault
      - 43.75% (floorplan check)
+   * - fix-1
+     - last-violation stage on close-3: 28 buffers on the routed paths of
+       the 13 slew nets and the antenna net, antenna repair, one closure
+       round (16 cells new or resized)
+     - 121 diodes moved, none added
+     - -0.018 / -0.02, 1 endpoint, extracted; +0.071 after the round
+     - met
+     - +0.044 ff before the round, +0.101 after
+     - 0
+     - 0 router violations, 0 antenna faults; 1 net at 0.80 ns
+     - see fix-2
+   * - fix-2
+     - the same stage on fix-1: 2 buffers on that net, one closure round
+       (4 cells new or resized); the final database
+     - 1 diode moved
+     - -0.264 / -0.26, 1 endpoint, extracted; +0.071 after the round
+     - met
+     - +0.343 ss, +0.155 tt, +0.101 ff (closure stage)
+     - 0
+     - 0 router violations, 0 antenna faults, 0 slew or capacitance pins
+     - see the sign-off record
 
 place-1 ran on the working tree before the flow was committed, and place-2
 is the CI placement of commit "Add constraints by mode, the flow through
@@ -526,9 +547,111 @@ What is left is on a few long nets. The antenna repair of detailed routing
 and closure puts up to 11 diodes on one net (``u_cost.s6_cost[29]`` has
 ANTENNA_2770 to ANTENNA_2780), and ``repair_design`` on the extracted
 parasitics left those nets as they were in both rounds, although it buffers
-others; the cause was not found in this run. One such net feeds clones of
+others; the cause was not found in this run (it is found and fixed in the
+next section). One such net feeds clones of
 the ``s8`` clock gate of the cost store, whose input then rises in 1.38 ns at
 ss, and the one port register behind it arrives 0.70 ns after the mean. The
 one antenna fault is on met1 at the D pin of ``s8_write_word[36]_reg``.
 Not run on close-3: the ECO revisions.
 
+Last violations on the closed database (fix-1 and fix-2)
+---------------------------------------------------------
+
+The cause of the slew misses that close-3 left was found in the routed
+wires. All 13 nets cross the west bank column, from the census and cost
+region to the aggregator, and the three channels across that column are full
+(congestion map of close-3), so the router took them round the column by
+its north or south edge or through another channel: 730 to 2,865 um of
+mostly met1 and met2 against a straight 700 to 800 um. ``u_cost.s6_cost[29]``
+(``net15027``) ran 910 um down the column's west edge, 820 um along the
+die's south edge and 900 um up again, 4.75 kOhm and 0.41 pF in the max
+extraction, and antenna repair had hung 12 diodes on it. The closure rounds'
+``repair_design`` times the routed database from its own estimate (EST-0027:
+no estimated parasitics, wire load models), which sees each net as
+straight, so it found nothing to repair on these nets; only the extracted
+timing sees the detour. One of them, ``clknet_6_35_0_net37``, is a pix_clk
+net (2,084 um) that feeds the branch of two cost-store SRAM clocks and of
+the late port register.
+
+``flow/fix.tcl`` is a scripted edit on the closed database. It takes the
+slew and capacitance violators of both modes from the extracted timing and
+the antenna faults from the closure stage's report, walks each net's routed
+wire as a graph (segments split at every node on them, vias and pin shapes
+joining them), and places buffers on the path to the farthest load (to the
+failing pin for an antenna net) at even shares, moved off any macro: buf_16
+at most 800 um apart on data nets, clkbuf_16 at most 1000 um apart on clock
+nets. Each load and diode goes to the buffer before the point where its
+branch leaves the path. Only the new buffers are legalized, the changed
+nets are routed incrementally, antennas are repaired in a session of their
+own (``flow/fix_antenna.tcl``), and a closure round (``flow/close.tcl`` on
+the new extraction) repairs and judges timing. The stage runs twice (fix-1,
+fix-2), the second time from the first's closed database.
+
+Trial runs on close-3, each stopped and each changing the script:
+
+- Removing the nets' 121 diodes made ``repair_antennas`` stop with signal 11
+  in ``RepairAntennas::setDiodeLoc``, also with the antenna checker not run
+  before it; the cause was not found. The diodes now move to the net of the
+  buffer stage of their loads.
+- Incremental global routing started after the edit left six new nets
+  without guides; it now starts before the edit.
+- buf_8 and clkbuf_8 at most 600 um apart: one 716 um met1 run along the
+  south edge read a side-area ratio of 661 against 400 after two antenna
+  rounds, since the path's points there lay in the macro's margin and the
+  buffers went to the column's corners. Points over a macro now move
+  straight out to the channel.
+- buf_8 and clkbuf_8 at most 400 um apart: 0.31 ns a stage, seven stages on
+  ``net15027`` and setup -0.552 ns at ss; five clkbuf_8 on the clock net put
+  the branch of two SRAM clocks 1.85 ns later, and hold at the bank-0 SRAM
+  missed by 0.687 ns. Hence buf_16 (twice the gate area of buf_8, 1.485
+  against 0.7425 um2, which halves the side-area ratio) at 800 um, and
+  clkbuf_16 at 1000 um on clock nets.
+
+Closure rounds of the two passes, from ``build/fix/close/timing.txt`` and
+``build/fix/fix/close/timing.txt`` (ss unless named)::
+
+    fix-1 round 1, extracted   func setup -0.018 (1)  hold +0.315, tt +0.095, ff +0.044
+                               0 antenna faults, 1 net at 0.80 ns (wire24558/A)
+    fix-1 round 2, extracted   func setup +0.071      hold +0.343, tt +0.155, ff +0.101
+    fix-2 round 1, extracted   func setup -0.264 (1)  hold +0.343, tt +0.155, ff +0.101
+                               0 slew or capacitance pins, 0 antenna faults
+    fix-2 round 2, extracted   func setup +0.071      hold +0.343, tt +0.155, ff +0.101
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - close-3
+     - fix-2
+   * - Verdict
+     - OPEN, 26 passed; antenna, clocks, electrical open
+     - PASS, 29 passed
+   * - Setup, worst of all corners and modes
+     - +0.002 ns
+     - +0.071 ns
+   * - Hold, worst
+     - +0.101 ns
+     - +0.101 ns
+   * - Slew pins over 0.75 ns at ss
+     - 136
+     - 0
+   * - Antenna faults
+     - 1 (454 against 400)
+     - 0
+   * - Port-register skew, pix_clk, ss
+     - 0.704 ns, 1 register over
+     - within 0.5 ns (clocks check passes)
+   * - pix_clk mean insertion at ss (``check_clocks.tcl``)
+     - 4.261 ns
+     - 4.259 ns
+   * - Utilization (floorplan check)
+     - 43.75%
+     - 43.76%
+   * - Power at tt, workload
+     - 181.5 mW
+     - 181.6 mW
+   * - Static IR drop, VPWR
+     - 0.198%
+     - 0.198%
+
+The whole sign-off run is in ``signoff_fix2.txt`` and ``signoff.csv``.

@@ -655,3 +655,30 @@ Closure rounds of the two passes, from ``build/fix/close/timing.txt`` and
      - 0.198%
 
 The whole sign-off run is in ``signoff_fix2.txt`` and ``signoff.csv``.
+
+ECO 1 on close-3 and fix-2
+--------------------------
+
+The ECO of revision 1 (``flow/eco.tcl``) first stopped on close-3 in its
+patch step: ``eco_patch.py`` read the clock tree's 400 gate clones
+(``GATE_clone_N``) as clocks of their own, so every flip-flop behind a clone
+"changed its clock". Clones now stand for their gate there and in the
+choice of a new flip-flop's clock leaf. The second round then stopped in
+legalization (DPL-0036) on one cell that setup repair had sized up; a
+resized cell without a legal place now goes back to its start master.
+Figures of the trial on close-3 (``eco.txt`` and ``timing.txt`` of each
+round):
+
+- round 1: 226 cells added (189 gates copied, 37 flip-flops), 45 gates
+  swept, 1 existing cell moved, 0 router violations, 3 antenna faults left
+  after three repairs; setup +0.002 ns at ss before the new nets were
+  extracted;
+- round 2: 269 cells new or resized, 79 moved, 0 antenna faults; setup
+  -0.630 ns at ss on one endpoint; the last-violation stage then found 606
+  slew pins on 22 nets (an early version of it, with buf_8 at 400 um, so
+  its result was not carried on).
+
+On fix-2, round 1 added the same 226 cells, swept 45 gates, moved none of
+the existing cells, and routed with no violation and no antenna fault. The
+run was stopped with the session during round 2, so the revision's views,
+except list and sign-off were not made.

@@ -24,27 +24,30 @@ Fill, decap, taps and diodes are left out.
 The base figures come from the whole `signoff run --record` on fix-2, the
 final database of the flow of commit 6f0e6f1 (`runs/signoff_fix2.txt`,
 `runs/signoff.csv`), and from the project's own scripts on the same
-database (`make signoff-base`: gate-level reset, latency and scan flush,
-`check_clocks.tcl` at three corners, the floorplan check). The stages were
+database (run by `make signoff-base`: gate-level reset, latency and scan
+flush, `check_clocks.tcl` at three corners, the floorplan check; that
+target's own `signoff run` failed only on the three pending rows that fix-2
+had emptied, so the rows were removed and `signoff run --record` was run
+again on the same database). The stages were
 built by `make` in one build folder over several sessions, each redone when
 its inputs changed; `make signoff` was not run from a clean checkout in one
 go. Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV;
 the SRAM has only a typical view, so figures through it are estimates. The
-ECO revisions are not built on fix-2: their column gives the trials of
-ECO 1 (on close-2, and its first two rounds on close-3), and ECO 2 was not
-run physically.
+ECO revisions are not finished on fix-2: their column gives ECO 1's first
+round on fix-2 and its trials on close-2 and close-3, and ECO 2 was not run
+physically.
 
-| Target | Specification | Base (fix-2) | ECO 1 (trials) | ECO 2 |
+| Target | Specification | Base (fix-2) | ECO 1 (round 1 on fix-2; trials) | ECO 2 |
 | --- | --- | --- | --- | --- |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched RTL bench) | 1.0 (patched RTL bench) |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench, patched synthesis) |
-| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells, 37 flip-flops (close-3 trial) | +37 cells, 6 flip-flops (patch list) |
-| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | -0.331 ns at ss (close-2); -0.630 ns, 1 endpoint, after round 2 on close-3 | not run |
+| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells (189 gates copied, 37 flip-flops), 45 gates swept, 0 existing cells moved (round 1 on fix-2) | +37 cells, 6 flip-flops (patch list) |
+| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | round 1 on fix-2: +0.071 ns at ss before its new nets were extracted; trials: -0.331 ns (close-2), -0.630 ns on 1 endpoint after round 2 (close-3) | not run |
 | Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (both trials) | not run |
 | Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | 606 pins on 22 nets after round 2 on close-3, before its last-violation stage | not run |
 | Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | not measured | not run |
 | Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | not measured | not run |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 antenna faults after round 2 on close-3 | not run |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults after round 1 on fix-2 | not run |
 | DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | not run | not run |
 | Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | not run | not run |
 | Equivalence, RTL | proved | equiv and rtl pass | equiv passes (close-2) | not run |
@@ -74,8 +77,12 @@ off (below).
   buffers on that path (buf_16 at most 800 um apart, clkbuf_16 at most
   1000 um apart on the one clock net), repairs antennas and runs a closure
   round; it ran twice (28 and 2 buffers).
-- Open: the ECO revisions. ECO 1 was run on fix-2 at the end of this
-  session and had not finished; neither revision has been signed off, so
+- Open: the ECO revisions. ECO 1 was started on fix-2 at the end of this
+  session: its first round (226 cells added, 45 swept, none of the existing
+  cells moved, routed with no violation and no antenna fault) finished, and
+  the run was stopped with the session in its second round, so its views,
+  except list and sign-off were not made. Neither revision has been signed
+  off, so
   `make signoff` has not given all three revisions in one run. Its trial on
   close-3 showed what the revisions need: after two ECO rounds, 606 slew
   pins on 22 long nets and setup -0.630 ns on one endpoint, which the

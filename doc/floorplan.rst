@@ -40,7 +40,7 @@ over a height of 1933.92 um a width of 4141.6 um, which is 9004 sites or
      - 711, 2.72 um each, site ``unithd``
 
 ``make check-floorplan`` holds the routed block at 44% within half a point
-(``CHECK_DB=build/close/final.odb``). Before routing only the upper bound of
+(``CHECK_DB=build/fix/final.odb``, the final database). Before routing only the upper bound of
 44.5% applies, since the tree, the repairs and the diodes are still to come.
 
 Regions

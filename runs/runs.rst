@@ -678,7 +678,15 @@ round):
   slew pins on 22 nets (an early version of it, with buf_8 at 400 um, so
   its result was not carried on).
 
-On fix-2, round 1 added the same 226 cells, swept 45 gates, moved none of
-the existing cells, and routed with no violation and no antenna fault. The
-run was stopped with the session during round 2, so the revision's views,
-except list and sign-off were not made.
+On fix-2 (``make eco1``, 6 threads), round 1 added the same 226 cells,
+swept 45 gates, moved none of the existing cells, and routed with no
+violation and no antenna fault. Round 2 resized 145 cells and moved 82
+(against round 1's result). The last-violation stage then found 276 slew
+and capacitance pins on 9 nets and put 12 buffers on them, among them one
+on a clock leaf net (``clock_leaf_400_net``), which the frozen clock tree
+will not accept without an except entry; two of the nets are 112 and 121 um
+long census nets driven by ``sdfxtp_1``, whose slew is the driver's, not a
+detour's. Its closure round ended with setup -0.056 ns at ss, hold +0.103
+ns, 103 slew and capacitance pins and no antenna fault
+(``build/eco1/fix/close/close.txt``): revision 1 is not closed. Its views,
+except list and sign-off were not made in this session.

@@ -42,9 +42,9 @@ physically.
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched RTL bench) | 1.0 (patched RTL bench) |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench, patched synthesis) |
 | Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells (189 gates copied, 37 flip-flops), 45 gates swept, 0 existing cells moved (round 1 on fix-2) | +37 cells, 6 flip-flops (patch list) |
-| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | round 1 on fix-2: +0.071 ns at ss before its new nets were extracted; trials: -0.331 ns (close-2), -0.630 ns on 1 endpoint after round 2 (close-3) | not run |
-| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (both trials) | not run |
-| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | 606 pins on 22 nets after round 2 on close-3, before its last-violation stage | not run |
+| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | -0.056 ns at ss on fix-2, final database of the revision (not closed); trials: -0.331 ns (close-2), -0.630 ns (close-3) | not run |
+| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met on fix-2 (+0.103 ns) and in both trials | not run |
+| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | 103 pins on fix-2 after its last-violation stage (not closed) | not run |
 | Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | not measured | not run |
 | Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | not measured | not run |
 | Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults after round 1 on fix-2 | not run |
@@ -77,12 +77,13 @@ off (below).
   buffers on that path (buf_16 at most 800 um apart, clkbuf_16 at most
   1000 um apart on the one clock net), repairs antennas and runs a closure
   round; it ran twice (28 and 2 buffers).
-- Open: the ECO revisions. ECO 1 was started on fix-2 at the end of this
-  session: its first round (226 cells added, 45 swept, none of the existing
-  cells moved, routed with no violation and no antenna fault) finished, and
-  the run was stopped with the session in its second round, so its views,
-  except list and sign-off were not made. Neither revision has been signed
-  off, so
+- Open: the ECO revisions. ECO 1 ran on fix-2 to its final database: 226
+  cells added, 45 swept, none of the existing cells moved in round 1; after
+  round 2 and the last-violation stage it ends with setup -0.056 ns at ss,
+  hold +0.103 ns, 103 slew and capacitance pins and no antenna fault, so it
+  is not closed, and its views, except list and sign-off were not made (one
+  buffer that the stage put on a clock leaf also needs an except entry or a
+  rule against it). Neither revision has been signed off, so
   `make signoff` has not given all three revisions in one run. Its trial on
   close-3 showed what the revisions need: after two ECO rounds, 606 slew
   pins on 22 long nets and setup -0.630 ns on one endpoint, which the

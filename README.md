@@ -37,7 +37,7 @@ ECO revisions are not finished on fix-2: their column gives ECO 1's first
 round on fix-2 and its trials on close-2 and close-3, and ECO 2 was not run
 physically.
 
-| Target | Specification | Base (fix-2) | ECO 1 (round 1 on fix-2; trials) | ECO 2 |
+| Target | Specification | Base (fix-2) | ECO 1 (on fix-2, not closed; trials) | ECO 2 |
 | --- | --- | --- | --- | --- |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched RTL bench) | 1.0 (patched RTL bench) |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench, patched synthesis) |

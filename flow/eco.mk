@@ -71,8 +71,10 @@ $(BUILD)/$(1)/synth/$(DESIGN).v: $(SCRATCH)/$(1)_synth.stamp
 # the new nets are routed, so that it sees no wire on them: in revision 1 it
 # left slews of 2 to 9 ns on long new nets. The second round finds no edit
 # and repairs with the parasitics extracted from the first. The last
-# violations are then fixed as on the base (flow/fix.tcl and one closure
-# round), and the result is the revision's final database.
+# violations are then fixed as on the base (flow/fix.tcl), and closure
+# rounds follow, at most two, until the revision is met; in ECO 1 on fix-2
+# one round left setup at -0.056 ns. The result is the revision's final
+# database.
 $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
 	@mkdir -p $(BUILD)/$(1)/round_1 $(BUILD)/$(1)/round_2 $(BUILD)/$(1)/fix
 	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/chains.txt
@@ -92,7 +94,7 @@ $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
 	BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix_antenna.log
 	$$(call extract,$(BUILD)/$(1)/fix/edited.odb,edited,$(BUILD)/$(1)/fix)
-	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,1)
+	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2)
 	cp $(BUILD)/$(1)/round_2/chains.txt $(BUILD)/$(1)/chains.txt
 	cp $(BUILD)/$(1)/fix/close/final.def $(BUILD)/$(1)/final.def
 	cp $(BUILD)/$(1)/fix/close/final.odb $(BUILD)/$(1)/final.odb

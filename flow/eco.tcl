@@ -274,6 +274,49 @@ foreach edit $edits {
 }
 progress "eco: [dict size $new_cells] cells created, [dict size $new_flops] of them flip-flops"
 
+# Clock leaves below a net: the nets past its buffers that reach flip-flops
+# or clock gates
+proc clock_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    set leaf 0
+    foreach iterm [loads $current] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(buf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$} $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[regexp {__s?df|__s?dlclkp} $master]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Clones of each clock gate, which the clock tree stage names GATE_clone_N
+set clones_of {}
+foreach candidate [$block getInsts] {
+  if {[string match *__sdlclkp_* [[$candidate getMaster] getName]]} {
+    dict lappend clones_of [$candidate getName]
+  }
+}
+foreach candidate [$block getInsts] {
+  if {[regexp {^(.*)_clone_\d+$} [$candidate getName]]} {
+    regexp {^(.*)_clone_\d+$} [$candidate getName] -> stem
+    if {[dict exists $clones_of $stem]} {
+      dict lappend clones_of $stem $candidate
+    }
+  }
+}
+
 # Find the place of each new cell from the existing pins that it joins: the
 # driver of an existing net it reads, and the pins on each new net. The new
 # cells then move to the mean of their neighbours until they settle.
@@ -346,6 +389,77 @@ for {set pass 0} {$pass < 40} {incr pass} {
       [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
   }
 }
+# A new flip-flop then joins the flip-flops of its own clock branch: it
+# moves to the middle of the sinks of the branch's leaf net nearest to it,
+# and stays there while the other new cells settle again. In ECO 1 on
+# fix-2 the census unit's new stage register settled 1.2 mm east of every
+# leaf of its clock gate, beside its load in the aggregator; its clock pin
+# read 0.73 ns of slew and its input cone stretched over 1.8 mm.
+proc leaf_center {net} {
+  set points {}
+  foreach iterm [loads $net] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend points [center [$iterm getInst]]
+    }
+  }
+  if {![llength $points]} {
+    return ""
+  }
+  return [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+}
+proc branch_leaves {kind parent} {
+  global block clones_of
+  switch $kind {
+    port {
+      return [clock_leaves [[$block findBTerm $parent] getNet]]
+    }
+    gate {
+      set gate [find_inst $parent]
+      set leaves [clock_leaves [[$gate findITerm GCLK] getNet]]
+      foreach clone [dict get $clones_of [$gate getName]] {
+        lappend leaves {*}[clock_leaves [[$clone findITerm GCLK] getNet]]
+      }
+      return $leaves
+    }
+  }
+  return {}
+}
+set settled {}
+dict for {name root} $new_flops {
+  if {![dict exists $clocks $name]} continue
+  lassign [dict get $clocks $name] kind parent
+  set point [dict get $position $name]
+  set best ""
+  foreach leaf [branch_leaves $kind $parent] {
+    set middle_of_leaf [leaf_center $leaf]
+    if {$middle_of_leaf eq ""} continue
+    set step [distance $middle_of_leaf $point]
+    if {$best eq "" || $step < $best_step} {
+      set best $middle_of_leaf
+      set best_step $step
+    }
+  }
+  if {$best ne ""} {
+    dict set position $name $best
+    dict set settled $name 1
+    progress "eco: $name moves [format %.0f [expr {double($best_step) / $dbu}]] um to the middle of its clock leaf"
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  dict for {name inst} $new_cells {
+    if {[dict exists $settled $name]} continue
+    set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+    if {[dict exists $neighbours $name]} {
+      foreach other [dict get $neighbours $name] {
+        lappend points [expr {[lindex $other 0] eq "fixed" ? [lindex $other 1] : [dict get $position $other]}]
+      }
+    }
+    if {![llength $points]} continue
+    dict set position $name [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
+      [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+  }
+}
 dict for {name inst} $new_cells {
   lassign [dict get $position $name] x y
   set width [[$inst getMaster] getWidth]
@@ -407,47 +521,6 @@ progress "eco: [llength $reconnects] pins and [llength $outputs] outputs reconne
 # Hang each new flip-flop and clock gate on the clock of its siblings: the
 # leaf net of the same gate or port whose flip-flops lie nearest. A new
 # gate's own flip-flops take its output directly.
-proc clock_leaves {net} {
-  set leaves {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    set leaf 0
-    foreach iterm [loads $current] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__(buf|clkbuf|clkdlybuf\w+|dlygate\w+|dlymetal\w+)_\d+$} $master]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend queue $output
-        }
-      } elseif {[regexp {__s?df|__s?dlclkp} $master]} {
-        set leaf 1
-      }
-    }
-    if {$leaf} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-# Clones of each clock gate, which the clock tree stage names GATE_clone_N
-set clones_of {}
-foreach candidate [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$candidate getMaster] getName]]} {
-    dict lappend clones_of [$candidate getName]
-  }
-}
-foreach candidate [$block getInsts] {
-  if {[regexp {^(.*)_clone_\d+$} [$candidate getName]]} {
-    regexp {^(.*)_clone_\d+$} [$candidate getName] -> stem
-    if {[dict exists $clones_of $stem]} {
-      dict lappend clones_of $stem $candidate
-    }
-  }
-}
-
 dict for {name source} $clocks {
   set inst [dict get $new_cells $name]
   lassign $source kind parent
@@ -477,8 +550,18 @@ dict for {name source} $clocks {
   progress "eco: $name clocked from [$net getName] ($kind $parent)"
 }
 
-# Stitch each new flip-flop into the shortest chain of its clock, after the
-# chain's flip-flop nearest to it, and take that one's scan enable
+# Stitch the new flip-flops into the chains of their clock. The number
+# that each chain takes is fixed first, so that the chains end as balanced
+# as giving each flip-flop to the shortest chain would leave them. The
+# flip-flops are then given out by distance: of all pairs of a new
+# flip-flop and a chain with room left, the one whose nearest chain member
+# is closest is stitched first, after that member. It takes the scan
+# enable net of the nearest member of any chain fed from the same source,
+# which for a flip-flop that joins a distant chain is not its chain
+# neighbour's. In ECO 1 on fix-2, taking the shortest chain for each flip-flop
+# in turn put new flip-flops up to 1 mm from their chain neighbour, and
+# the scan enable net that three of them joined went from 0.06 to 0.44 pF
+# of wire.
 set chains {}
 set channel [open $::env(CHAINS)]
 foreach line [split [read $channel] \n] {
@@ -491,40 +574,130 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+set room {}
 dict for {name root} $new_flops {
-  set flop [dict get $new_cells $name]
   set chosen ""
   dict for {chain fields} $chains {
     if {[dict get $fields clock] ne $root} continue
-    if {$chosen eq "" || [llength [dict get $fields flops]] < [llength [dict get $chains $chosen flops]]} {
+    set length [expr {[llength [dict get $fields flops]] + ([dict exists $room $chain] ? [dict get $room $chain] : 0)}]
+    if {$chosen eq "" || $length < $chosen_length} {
       set chosen $chain
+      set chosen_length $length
     }
   }
   if {$chosen eq ""} {
     error "eco: no scan chain on $root for $name"
   }
-  set order [dict get $chains $chosen flops]
+  dict incr room $chosen
+}
+set centers {}
+dict for {chain fields} $chains {
+  foreach member [dict get $fields flops] {
+    dict set centers $member [center [find_inst $member]]
+  }
+}
+# The closest member of a chain to a point, as its index and distance
+proc nearest_member {order point} {
+  global centers
   set best 0
   set best_distance inf
   for {set index 0} {$index < [llength $order] - 1} {incr index} {
-    set step [distance [center [find_inst [lindex $order $index]]] [center $flop]]
+    set step [distance [dict get $centers [lindex $order $index]] $point]
     if {$step < $best_distance} {
       set best_distance $step
       set best $index
     }
   }
+  return [list $best $best_distance]
+}
+# The source of a scan enable net: its port, or the first cell up its
+# buffers that is not a buffer
+proc enable_source {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      return [expr {$driver eq "NULL" ? "" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+# The scan enable net of the chain member nearest to a point, of any chain,
+# among those fed from the same source
+proc nearest_enable {point source} {
+  global centers
+  set best ""
+  set best_distance inf
+  dict for {member middle} $centers {
+    set step [distance $middle $point]
+    if {$step >= $best_distance} continue
+    set inst [find_inst $member]
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [enable_source $net] ne $source} continue
+    set best $net
+    set best_distance $step
+  }
+  return $best
+}
+set waiting [dict keys $new_flops]
+set nearest {}
+foreach name $waiting {
+  set point [center [dict get $new_cells $name]]
+  dict for {chain fields} $chains {
+    if {[dict get $fields clock] ne [dict get $new_flops $name] || ![dict exists $room $chain]} continue
+    dict set nearest $name $chain [nearest_member [dict get $fields flops] $point]
+  }
+}
+while {[llength $waiting]} {
+  set pick ""
+  foreach name $waiting {
+    dict for {chain found} [dict get $nearest $name] {
+      if {[dict get $room $chain] == 0} continue
+      if {$pick eq "" || [lindex $found 1] < [lindex $pick 3]} {
+        set pick [list $name $chain {*}$found]
+      }
+    }
+  }
+  lassign $pick name chosen best step
+  set flop [dict get $new_cells $name]
+  set order [dict get $chains $chosen flops]
   set previous [find_inst [lindex $order $best]]
   set next [find_inst [lindex $order [expr {$best + 1}]]]
   set scan_data [[$next findITerm SCD] getNet]
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect [[$flop findITerm Q] getNet]
   [$flop findITerm SCD] connect $scan_data
-  [$flop findITerm SCE] connect [[$previous findITerm SCE] getNet]
-  foreach net [list $scan_data [[$flop findITerm Q] getNet] [[$previous findITerm SCE] getNet]] {
+  # A flip-flop that has to join a chain far away still takes the scan
+  # enable of the member nearest to it
+  set enable [[$previous findITerm SCE] getNet]
+  set near_enable [nearest_enable [center $flop] [enable_source $enable]]
+  if {$near_enable ne ""} {
+    set enable $near_enable
+  }
+  [$flop findITerm SCE] connect $enable
+  foreach net [list $scan_data [[$flop findITerm Q] getNet] $enable] {
     touch $net
   }
   dict set chains $chosen flops [linsert $order [expr {$best + 1}] $name]
-  progress "eco: $name joins chain $chosen after [lindex $order $best]"
+  dict set centers $name [center $flop]
+  dict incr room $chosen -1
+  set waiting [lsearch -all -inline -exact -not $waiting $name]
+  # The members after the new one move up by one, and the new one may now
+  # be the closest member for a flip-flop still waiting
+  foreach other $waiting {
+    if {![dict exists $nearest $other $chosen]} continue
+    lassign [dict get $nearest $other $chosen] index other_step
+    if {$index > $best} {
+      incr index
+    }
+    set new_step [distance [dict get $centers $name] [center [dict get $new_cells $other]]]
+    if {$new_step < $other_step} {
+      set index [expr {$best + 1}]
+      set other_step $new_step
+    }
+    dict set nearest $other $chosen [list $index $other_step]
+  }
+  progress "eco: $name joins chain $chosen after [lindex $order $best], [format %.0f [expr {double($step) / $dbu}]] um from it"
 }
 set channel [open $out_dir/chains.txt w]
 dict for {chain fields} $chains {
@@ -605,7 +778,7 @@ slack_summary "func, after repair"
 progress "eco: repaired\n[exec cat $out_dir/timing.txt]"
 
 # Make room for the new and resized cells. A new cell first moves onto the
-# nearest fill or decap cell, because repair can leave a buffer over a macro
+# nearest fill or decap cell at least as wide as itself, because repair can leave a buffer over a macro
 # or a channel blockage, where the legalizer finds no free site among the
 # locked cells. The fill and decap cells within a few sites and one row of
 # each cell then give way.
@@ -629,8 +802,11 @@ foreach inst [$block getInsts] {
   dict lappend fill_cells [list [expr {$y / $row_height_dbu}] [expr {$x / $bucket_width}]] $inst
 }
 
-proc nearest_fill {point} {
-  global fill_cells row_height_dbu bucket_width gone
+proc nearest_fill {point {width 0}} {
+  global fill_cells row_height_dbu bucket_width gone site_width dbu
+  # No fill or decap cell is wider than 12 sites, and 8 are taken as wide
+  # enough, so that a wide cell does not search the whole die
+  set width [expr {min($width, round(8 * $site_width * $dbu))}]
   lassign $point x y
   set row [expr {$y / $row_height_dbu}]
   set column [expr {$x / $bucket_width}]
@@ -642,7 +818,7 @@ proc nearest_fill {point} {
         set key [list [expr {$row + $dr}] [expr {$column + $dc}]]
         if {![dict exists $fill_cells $key]} continue
         foreach inst [dict get $fill_cells $key] {
-          if {[dict exists $gone $inst]} continue
+          if {[dict exists $gone $inst] || [[$inst getMaster] getWidth] < $width} continue
           set step [distance [$inst getLocation] $point]
           if {$step < $best_distance} {
             set best_distance $step
@@ -685,7 +861,7 @@ proc clear_around {box {rows 1}} {
 set cleared 0
 foreach inst $changed {
   if {![dict exists $before [$inst getName]]} {
-    set spot [nearest_fill [center $inst]]
+    set spot [nearest_fill [center $inst] [[$inst getMaster] getWidth]]
     if {$spot ne "NULL"} {
       $inst setLocation {*}[$spot getLocation]
     }
@@ -710,8 +886,8 @@ if {[llength $new_ties]} {
   set_placement_padding -instances $new_ties -left 1 -right 1
 }
 # A resized cell that finds no room within the placer's reach (DPL-0036)
-# goes back to its start master, and the legalization is run again; a new
-# cell that finds none stops the run
+# goes back to its start master, a new cell that finds none gets a wider
+# clearing, and the legalization is run again, three times at most
 set reverted 0
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -720,12 +896,30 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} break
   set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $output]
   if {![llength $names] || $attempt > 3} {
-    error "eco: detailed_placement failed: $message"
+    write_db $out_dir/failed_placement.odb
+    error "eco: detailed_placement failed: $message (database before it in $out_dir/failed_placement.odb)"
   }
   foreach {- name} $names {
     set inst [find_inst $name]
-    if {$inst eq "NULL" || ![dict exists $before [$inst getName]]} {
-      error "eco: new cell $name finds no legal place"
+    if {$inst eq "NULL"} {
+      error "eco: $name finds no legal place and is not in the database"
+    }
+    if {![dict exists $before [$inst getName]]} {
+      # A new cell moves to the nearest fill or decap cell at least as wide
+      # as itself, which is cleared with its neighbours, and the
+      # legalization is run again. In ECO 1 on fix-2 one new gate had been
+      # put on a single fill site among locked diodes.
+      set box [$inst getBBox]
+      set from "([expr {[$box xMin] / $dbu}], [expr {[$box yMin] / $dbu}])"
+      set spot [nearest_fill [center $inst] [[$inst getMaster] getWidth]]
+      if {$spot eq "NULL"} {
+        error "eco: new cell $name finds no legal place near $from and no fill cell as wide as itself"
+      }
+      $inst setLocation {*}[$spot getLocation]
+      set freed [clear_around [$inst getBBox]]
+      set box [$inst getBBox]
+      progress "eco: new cell $name ([[$inst getMaster] getName]) has no legal place near $from, moves to ([expr {[$box xMin] / $dbu}], [expr {[$box yMin] / $dbu}]), $freed fill and decap cells cleared"
+      continue
     }
     set master [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
     if {[$master getName] eq [[$inst getMaster] getName]} {
@@ -798,7 +992,8 @@ proc route_again {args} {
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {![llength $pins]} {
-      error "eco: detailed_route failed: $message"
+      write_db $out_dir/failed_route.odb
+      error "eco: detailed_route failed: $message (database before it in $out_dir/failed_route.odb)"
     }
     foreach {- pin} $pins {
       set inst [find_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]

@@ -352,9 +352,11 @@ The flow writes the chains in order from ``scan_in`` to ``scan_out``. Each
 chain starts with a line ``chain N clock CLOCK length L scan_in[N]
 scan_out[N]``, followed by its flip-flops, one instance name a line. In the
 base the chains hold 1,577, 1,577, 1,576, 1,576 and 1,576 flip-flops on
-``pix_clk`` and 86 on ``hclk`` (run cts-3). The ECO flow stitches each new
-flip-flop into the shortest chain of its clock, after that chain's flip-flop
-nearest to it, so chains 0 to 4 stay balanced. Revision 1 adds 37 flip-flops
+``pix_clk`` and 86 on ``hclk`` (run cts-3). The ECO flow first fixes how
+many new flip-flops each chain of a clock takes, so that chains 0 to 4 stay
+balanced within one, and then stitches each new flip-flop after the nearest
+flip-flop of a chain that still has room, nearest pairs first. A chain may
+therefore make a detour to a new flip-flop far from its other members. Revision 1 adds 37 flip-flops
 (19 on ``pix_clk``, 18 on ``hclk``) and revision 2 adds six more (2 on
 ``pix_clk``, 4 on ``hclk``). Read the chains of a revision from the file of
 that revision.

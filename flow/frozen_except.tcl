@@ -1,6 +1,7 @@
 # The cells that an ECO revision changes against its start database, for
 # the except list of its frozen table: new flip-flops and clock gates (new
-# sinks of the clock tree), removed cells, and cells moved or resized. Fill, decap, tap
+# sinks of the clock tree), new cells that drive a clock pin, removed
+# cells, and cells moved or resized. Fill, decap, tap
 # and diode cells are physical only and are left out.
 #
 # START and FINAL are the two databases, OUT the TOML fragment to write.
@@ -22,15 +23,39 @@ proc load {path} {
   return $cells
 }
 
+# New cells that drive a clock pin: buffers that the last-violation stage
+# puts on a clock leaf net
+proc clock_drivers {path names} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set block [[$db getChip] getBlock]
+  set found {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend found $name
+          break
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
 set start [load $::env(START)]
 set final [load $::env(FINAL)]
 set sinks {}
 set removed {}
 set moved {}
+set added {}
 dict for {name state} $final {
   if {![dict exists $start $name]} {
     if {[regexp {__(s?df|s?dlclkp)} [lindex $state 0]]} {
       lappend sinks $name
+    } else {
+      lappend added $name
     }
   } elseif {[dict get $start $name] ne $state} {
     lappend moved $name
@@ -41,6 +66,7 @@ dict for {name state} $start {
     lappend removed $name
   }
 }
+set clock_buffers [clock_drivers $::env(FINAL) $added]
 
 proc quoted {names} {
   set lines {}
@@ -61,12 +87,12 @@ proc quoted {names} {
 
 set channel [open $::env(OUT) w]
 puts $channel "except = \["
-foreach names [list $sinks $removed $moved] {
+foreach names [list $sinks $clock_buffers $removed $moved] {
   if {[llength $names]} {
     puts $channel [quoted $names]
   }
 }
 puts $channel "\]"
-puts $channel "reason = \"Written by flow/frozen_except.tcl from the revision's run: [llength $sinks] new flip-flops and clock gates are new sinks on existing clock leaves, [llength $removed] gates of the replaced cones are swept, and [llength $moved] existing cells were moved or resized by the repair or moved to make room.\""
+puts $channel "reason = \"Written by flow/frozen_except.tcl from the revision's run: [llength $sinks] new flip-flops and clock gates are new sinks on existing clock leaves, [llength $clock_buffers] new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), [llength $removed] gates of the replaced cones are swept, and [llength $moved] existing cells were moved or resized by the repair or moved to make room.\""
 close $channel
-puts "frozen_except: [llength $sinks] new sinks, [llength $removed] removed, [llength $moved] moved"
+puts "frozen_except: [llength $sinks] new sinks, [llength $clock_buffers] new clock buffers, [llength $removed] removed, [llength $moved] moved"

@@ -46,7 +46,9 @@ $(SCRATCH)/$(1)_views.stamp: flow/views.tcl $(KIT) $(SDC) $(BUILD)/$(1)/final.od
 
 # Copy the sources and apply the patches in name order. Sign-off reads the
 # paths of a design.json from the project's root, so it gets a copy of the
-# patched one whose paths lead into the copy.
+# patched one whose paths lead into the copy, and each bench run is given
+# the copy's case folder (+cases), since the bench reads tests/cases from
+# the folder that it runs in.
 $(BUILD)/$(1)/src/design.json: $(SCRATCH)/$(1)_src.stamp
 	rm -rf $(BUILD)/$(1)/src
 	mkdir -p $(BUILD)/$(1)/src
@@ -55,7 +57,8 @@ $(BUILD)/$(1)/src/design.json: $(SCRATCH)/$(1)_src.stamp
 	  echo "$(1): $$$$patch"; \
 	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(BUILD)/$(1)/src < $$$$patch || exit 1; \
 	done
-	sed -E 's#"(rtl|tb|tests|model)/#"$(BUILD)/$(1)/src/\1/#g' $(BUILD)/$(1)/src/design.json > $(BUILD)/$(1)/design.json
+	sed -E -e 's#"(rtl|tb|tests|model)/#"$(BUILD)/$(1)/src/\1/#g' -e 's#"\+test=#"+cases=$(BUILD)/$(1)/src/tests/cases +test=#' \
+	  $(BUILD)/$(1)/src/design.json > $(BUILD)/$(1)/design.json
 
 # Synthesize the copy with the base script, which reads design.json, the
 # kit script and the limits from the folder that it runs in

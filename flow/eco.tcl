@@ -189,7 +189,8 @@ proc root_net {kind args} {
 }
 
 # Nets that carry the same value as a root net: those behind its buffers,
-# and behind the port's own buffer or hold cell for an input port
+# and behind the port's own buffer or hold cell for an input port, which
+# stand in for the port net
 proc same_value_nets {net} {
   set found [list $net]
   set queue [list $net]
@@ -207,6 +208,12 @@ proc same_value_nets {net} {
       lappend queue [$output getNet]
     }
     set through_any 0
+  }
+  # A new load of an input port takes the port's buffer, never the port
+  # net itself, so that every port still meets a buffer first (in ECO 1 on
+  # fix-2 four address inputs were read straight from their pins)
+  if {[llength [$net getBTerms]] && [llength $found] > 1} {
+    set found [lrange $found 1 end]
   }
   return $found
 }
@@ -322,11 +329,16 @@ foreach candidate [$block getInsts] {
 # cells then move to the mean of their neighbours until they settle.
 set anchors {}
 set members {}
+set drives {}
 dict for {name connections} $wanted {
   foreach connection $connections {
     lassign $connection pin net kind
     if {$kind eq "net"} {
       dict lappend members [$net getName] $name
+      set mterm [[[dict get $new_cells $name] getMaster] findMTerm $pin]
+      if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"} {
+        dict set drives $name [$net getName] 1
+      }
     } else {
       set driver [driver_inst $net]
       if {$driver ne "NULL"} {
@@ -352,12 +364,15 @@ foreach entry [concat $reconnects $outputs] {
   }
 }
 set neighbours {}
+set fanout_side {}
 dict for {net_name group} $members {
   foreach name $group {
     if {[llength $name] == 2} continue
+    set driving [dict exists $drives $name $net_name]
     foreach other $group {
       if {$other ne $name} {
         dict lappend neighbours $name $other
+        dict lappend fanout_side $name $driving
       }
     }
   }
@@ -446,18 +461,75 @@ dict for {name root} $new_flops {
     progress "eco: $name moves [format %.0f [expr {double($best_step) / $dbu}]] um to the middle of its clock leaf"
   }
 }
+# The new gates of a settled flip-flop's input cone, up to other registers
+# and existing cells, then gather at that flip-flop (at the mean of the
+# flip-flops whose cones they share), so that its inputs from afar take the
+# long wires and the cone itself stays compact. In ECO 1 on fix-2 the cone
+# of the census unit's new stage register spread over 1.3 mm between the
+# pixel registers and the threshold's shadow registers, and its path went
+# back and forth across it (-21 ns at ss before repair); pulling each cell
+# four times as hard towards its loads alone still left it 700 um wide.
+set driver_of {}
+dict for {name nets} $drives {
+  dict for {net_name flag} $nets {
+    dict set driver_of $net_name $name
+  }
+}
+set cone_points {}
+dict for {name flag} $settled {
+  set seen {}
+  set queue {}
+  foreach connection [dict get $wanted $name] {
+    lassign $connection pin net kind
+    if {$pin eq "D" && $kind eq "net" && [dict exists $driver_of [$net getName]]} {
+      lappend queue [dict get $driver_of [$net getName]]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue cell]
+    if {[dict exists $seen $cell] || [dict exists $new_flops $cell] || [dict exists $settled $cell]} continue
+    dict set seen $cell 1
+    dict lappend cone_points $cell [dict get $position $name]
+    if {![dict exists $wanted $cell]} continue
+    foreach connection [dict get $wanted $cell] {
+      lassign $connection pin net kind
+      if {$kind ne "net" || [dict exists $drives $cell [$net getName]]} continue
+      if {[dict exists $driver_of [$net getName]]} {
+        lappend queue [dict get $driver_of [$net getName]]
+      }
+    }
+  }
+}
+dict for {cell points} $cone_points {
+  dict set position $cell [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+}
+foreach cell [dict keys $cone_points] {
+  dict set settled $cell 1
+}
+progress "eco: [dict size $cone_points] gates gather at the flip-flops whose input cones they are in"
+# The other new cells settle again, each pulled four times as hard by the
+# pins that it drives as by those that drive it.
 for {set pass 0} {$pass < 40} {incr pass} {
   dict for {name inst} $new_cells {
     if {[dict exists $settled $name]} continue
     set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+    set weights [lmap point $points {expr 1}]
     if {[dict exists $neighbours $name]} {
-      foreach other [dict get $neighbours $name] {
+      foreach other [dict get $neighbours $name] driving [dict get $fanout_side $name] {
         lappend points [expr {[lindex $other 0] eq "fixed" ? [lindex $other 1] : [dict get $position $other]}]
+        lappend weights [expr {$driving ? 4 : 1}]
       }
     }
     if {![llength $points]} continue
-    dict set position $name [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}] \
-      [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]]
+    set total [tcl::mathop::+ {*}$weights]
+    set x 0
+    set y 0
+    foreach point $points weight $weights {
+      set x [expr {$x + $weight * [lindex $point 0]}]
+      set y [expr {$y + $weight * [lindex $point 1]}]
+    }
+    dict set position $name [list [expr {$x / $total}] [expr {$y / $total}]]
   }
 }
 dict for {name inst} $new_cells {

@@ -1,7 +1,7 @@
 # The cells that an ECO revision changes against its start database, for
 # the except list of its frozen table: new flip-flops and clock gates (new
 # sinks of the clock tree), new cells that drive a clock pin, removed
-# cells, and cells moved or resized. Fill, decap, tap
+# cells, and cells moved. Fill, decap, tap
 # and diode cells are physical only and are left out.
 #
 # START and FINAL are the two databases, OUT the TOML fragment to write.
@@ -57,7 +57,9 @@ dict for {name state} $final {
     } else {
       lappend added $name
     }
-  } elseif {[dict get $start $name] ne $state} {
+  } elseif {[lindex [dict get $start $name] 1] ne [lindex $state 1]} {
+    # A cell resized in place keeps its origin, and sign-off counts it as
+    # unchanged: only a new origin is listed
     lappend moved $name
   }
 }
@@ -93,6 +95,6 @@ foreach names [list $sinks $clock_buffers $removed $moved] {
   }
 }
 puts $channel "\]"
-puts $channel "reason = \"Written by flow/frozen_except.tcl from the revision's run: [llength $sinks] new flip-flops and clock gates are new sinks on existing clock leaves, [llength $clock_buffers] new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), [llength $removed] gates of the replaced cones are swept, and [llength $moved] existing cells were moved or resized by the repair or moved to make room.\""
+puts $channel "reason = \"Written by flow/frozen_except.tcl from the revision's run: [llength $sinks] new flip-flops and clock gates are new sinks on existing clock leaves, [llength $clock_buffers] new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), [llength $removed] gates of the replaced cones are swept, and [llength $moved] existing cells were moved by the repair's legalization or to make room.\""
 close $channel
 puts "frozen_except: [llength $sinks] new sinks, [llength $clock_buffers] new clock buffers, [llength $removed] removed, [llength $moved] moved"

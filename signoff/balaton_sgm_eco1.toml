@@ -51,7 +51,7 @@ reason = "the configuration request, its acknowledge and the status toggles each
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold"]
+from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg"]
 reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"
 
 # Bus inputs that no register reads

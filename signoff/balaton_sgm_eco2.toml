@@ -46,12 +46,12 @@ reason = "the bus reset is released synchronously to hclk, resets the bus regist
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.transfer_req", "u_regs.taken_ack", "u_regs.status_toggle"]
+from = ["u_regs.transfer_req", "u_regs.taken_ack", "u_regs.status_toggle[*]_reg"]
 reason = "the configuration request, its acknowledge and the status toggles each change once per handshake and cross through two stages"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold"]
+from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg"]
 reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"
 
 # Bus inputs that no register reads

@@ -319,7 +319,7 @@ signoff-base: $(GDS) $(VIEWS)
 	$(MAKE) gate
 	$(MAKE) check-clocks
 	CHECK_DB=$(FINAL) $(OPENROAD) flow/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml --record
 
 signoff-eco%: eco%-gds eco%-views
 	python3 tb/gate/run_reset.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/reset
@@ -332,7 +332,7 @@ signoff-eco%: eco%-gds eco%-views
 	done
 	CHECK_DB=$(BUILD)/eco$*/final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) eco$*-except
-	signoff run signoff/$(DESIGN)_eco$*.toml
+	signoff run signoff/$(DESIGN)_eco$*.toml --record
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED)

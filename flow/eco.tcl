@@ -440,25 +440,38 @@ proc branch_leaves {kind parent} {
   }
   return {}
 }
+# Where a branch has more than four leaves, a leaf takes two new
+# flip-flops at most: in ECO 1 on fix-2, ten new bus registers on one leaf
+# of the free hclk tree gave their clock pins 211 ps of slew at tt, against
+# the 150 ps that sign-off allows. A clock gate's single leaf takes all of
+# its new flip-flops (eight on each of three register gates in ECO 1, which
+# met the limit).
 set settled {}
+set leaf_of {}
+set leaf_load {}
 dict for {name root} $new_flops {
   if {![dict exists $clocks $name]} continue
   lassign [dict get $clocks $name] kind parent
   set point [dict get $position $name]
   set best ""
-  foreach leaf [branch_leaves $kind $parent] {
+  set leaves [branch_leaves $kind $parent]
+  foreach leaf $leaves {
+    if {[llength $leaves] > 4 && [dict exists $leaf_load [$leaf getName]] && [dict get $leaf_load [$leaf getName]] >= 2} continue
     set middle_of_leaf [leaf_center $leaf]
     if {$middle_of_leaf eq ""} continue
     set step [distance $middle_of_leaf $point]
     if {$best eq "" || $step < $best_step} {
       set best $middle_of_leaf
       set best_step $step
+      set best_leaf $leaf
     }
   }
   if {$best ne ""} {
     dict set position $name $best
     dict set settled $name 1
-    progress "eco: $name moves [format %.0f [expr {double($best_step) / $dbu}]] um to the middle of its clock leaf"
+    dict set leaf_of $name $best_leaf
+    dict incr leaf_load [$best_leaf getName]
+    progress "eco: $name moves [format %.0f [expr {double($best_step) / $dbu}]] um to the middle of clock leaf [$best_leaf getName]"
   }
 }
 # The new gates of a settled flip-flop's input cone, up to other registers
@@ -597,7 +610,14 @@ dict for {name source} $clocks {
   set inst [dict get $new_cells $name]
   lassign $source kind parent
   set pattern [expr {[dict exists $new_flops $name] ? "*__sdf*/CLK" : "*/CLK"}]
+  if {[dict exists $leaf_of $name]} {
+    # The leaf that it was placed in
+    set kind leaf
+  }
   switch $kind {
+    leaf {
+      set net [dict get $leaf_of $name]
+    }
     port {
       set net [nearest_net [clock_leaves [[$block findBTerm $parent] getNet]] [center $inst] $pattern]
     }

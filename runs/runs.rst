@@ -690,3 +690,54 @@ detour's. Its closure round ended with setup -0.056 ns at ss, hold +0.103
 ns, 103 slew and capacitance pins and no antenna fault
 (``build/eco1/fix/close/close.txt``): revision 1 is not closed. Its views,
 except list and sign-off were not made in this session.
+
+ECO 1 runs eco1-a to eco1-d
+---------------------------
+
+Four runs of ``make eco1`` on fix-2, each in a checkout of its own (8 or 6
+threads), after the ECO script was changed as the runs showed. Figures are
+from ``eco.txt``, ``timing.txt`` and ``close.txt`` of each run and from the
+sign-off runs named below.
+
+- eco1-a (commit 678730d: new flip-flops placed in the middle of their clock
+  leaf, chains given by distance, closure up to two rounds). Round 1 added
+  226 cells and swept 45 gates, moving no existing cell. The scan enable
+  nets no longer grew (103 slew pins on fix-2's first run, 0 here), but the
+  census unit's new stage register now sat in its clock branch 1.3 mm from
+  the rest of its input cone: round 2 started at -21.4 ns at ss, and the
+  revision ended at -1.617 ns on that one endpoint, hold +0.102 ns, 0 slew
+  pins, 0 antenna faults. Its sign-off run (``make signoff-eco1``) also
+  failed the bench, coverage, mutants and gate-level runs (the benches of
+  the patched copy read the base's case folder), crossings (the new
+  transfer register's bus name matches no net, since the ECO names its new
+  nets), frozen (18 cells resized in place were listed as changes),
+  electrical (``haddr[0]``, ``[1]``, ``[4]``, ``[5]`` read straight from
+  their pins by new gates) and clocks (ten new bus registers on one hclk
+  leaf, 211 ps of clock slew at tt against 150). Bench, crossings and frozen
+  passed on the same database once the configuration and except list were
+  mended (``signoff run --only bench,crossings,frozen``).
+- eco1-b (new cells pulled four times as hard by their loads): round 2 still
+  started at -21.1 ns; stopped after round 2's repair estimate (-1.740 ns).
+- eco1-c (commit e64c601's cone gathering, without its port and leaf
+  changes): round 1 added 226 cells and swept 44 gates, 0 moved; round 2
+  started at -6.761 ns and moved 63 existing cells, resized 113; the
+  last-violation stage put 6 buffers on 6 nets; two closure rounds ended
+  met: setup +0.051 ns, hold +0.103 ns, 0 slew and capacitance pins, 0
+  antenna faults (``build/eco1/fix/close/close.txt``). This database still
+  has the direct port loads and the crowded hclk leaf of eco1-a.
+
+  Sign-off of eco1-c (``make signoff-eco1``, without ``--record``): SIGNOFF
+  FAIL, 27 passed; failed: clocks (clock pin slew 209.45 ps at tt on
+  ``u_regs.edge_threshold[2]_reg/CLK``, 11 of 8,005 pins over 150 ps),
+  electrical (``port_buffers``: ``haddr[4]`` meets logic with no buffer) and
+  record (no row, since the target ran without ``--record``). Setup +0.051
+  ns and hold +0.103 ns in sign-off, DRC and LVS clean, power 182.03 mW.
+- eco1-d (commit 3ae4bd2's script: eco1-c's cone gathering, new loads of an
+  input port behind its buffer, two new flip-flops at most on a leaf of a
+  branch with more than four leaves; 6 threads). Round 1 added 226 cells,
+  swept 44 gates and moved none; the ten new hclk bus registers went to
+  five leaves, two each. Round 2 started at -6.881 ns at ss, moved 59
+  existing cells and resized 111; the last-violation stage put 5 buffers on
+  5 nets (14 slew pins); two closure rounds ended met: setup +0.063 ns,
+  hold +0.101 ns, 0 slew and capacitance pins, 0 antenna faults. Chains
+  1,581, 1,580, 1,580, 1,580, 1,580 on ``pix_clk`` and 104 on ``hclk``.

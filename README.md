@@ -32,29 +32,31 @@ again on the same database). The stages were
 built by `make` in one build folder over several sessions, each redone when
 its inputs changed; `make signoff` was not run from a clean checkout in one
 go. Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV;
-the SRAM has only a typical view, so figures through it are estimates. The
-ECO revisions are not finished on fix-2: their column gives ECO 1's first
-round on fix-2 and its trials on close-2 and close-3, and ECO 2 was not run
-physically.
+the SRAM has only a typical view, so figures through it are estimates.
+ECO 1 gives the final database of run eco1-d (the ECO script of commit
+3ae4bd2) and, where marked, the whole sign-off run of eco1-c, the run
+before it, whose database still had the two faults that eco1-d mends
+(`runs/runs.rst`, "ECO 1 runs eco1-a to eco1-d"). ECO 2 gives a trial on
+eco1-c's database, which is not the revision's start.
 
-| Target | Specification | Base (fix-2) | ECO 1 (on fix-2, not closed; trials) | ECO 2 |
+| Target | Specification | Base (fix-2) | ECO 1 (eco1-d; sign-off of eco1-c) | ECO 2 (trial on eco1-c) |
 | --- | --- | --- | --- | --- |
-| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched RTL bench) | 1.0 (patched RTL bench) |
+| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched bench in sign-off, eco1-c) | 1.0 (patched RTL bench) |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench, patched synthesis) |
-| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells (189 gates copied, 37 flip-flops), 45 gates swept, 0 existing cells moved (round 1 on fix-2) | +37 cells, 6 flip-flops (patch list) |
-| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | -0.056 ns at ss on fix-2, final database of the revision (not closed); trials: -0.331 ns (close-2), -0.630 ns (close-3) | not run |
-| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met on fix-2 (+0.103 ns) and in both trials | not run |
-| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | 103 pins on fix-2 after its last-violation stage (not closed) | not run |
-| Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | not measured | not run |
-| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | not measured | not run |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults after round 1 on fix-2 | not run |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | not run | not run |
-| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | not run | not run |
-| Equivalence, RTL | proved | equiv and rtl pass | equiv passes (close-2) | not run |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% (floorplan check) | frozen, 46 cells moved (close-2) | not run |
-| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104 | not run |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | passes | 100% lines, 98.8% branches |
+| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells in round 1 (189 gates copied, 37 flip-flops), 44 gates swept; eco1-c sign-off: 364 added, 44 removed, 34 resized, 19 moved | round 1: +35 cells (6 flip-flops), 6 gates swept, 0 moved |
+| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | met in the flow (+0.063 ns); eco1-c: +0.051 ns in sign-off | not finished |
+| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (+0.101 ns); eco1-c: +0.103 ns in sign-off | not finished |
+| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | 0 pins in the flow; eco1-c failed `port_buffers` (`haddr[4]` read before its buffer), mended in eco1-d | not finished |
+| Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | eco1-c failed: 209 ps at tt on 11 new hclk register clock pins on one leaf, mended in eco1-d (two new flip-flops a leaf); port skew 0.474 ns (pix_clk, ss) | not finished |
+| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | not measured | not finished |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults | round 1: 0 router violations, 0 antenna faults |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | eco1-c: clean | not run |
+| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | eco1-c: 182.03 mW; 0.198% VPWR, 0.196% VGND | not run |
+| Equivalence, RTL | proved | equiv and rtl pass | eco1-c: equiv and rtl pass | not run |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% (floorplan check) | eco1-c: frozen passes (ports, pins, pin order, outline, placement and clock tree, with its except list) | not run |
+| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104 | 1,581 1,581 1,581 1,580 1,580, 108 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | eco1-c: 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (RTL) |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | eco1-c: 100% lines, 98.7% branches | 100% lines, 98.8% branches |
 
 ## Status
 
@@ -77,20 +79,21 @@ off (below).
   buffers on that path (buf_16 at most 800 um apart, clkbuf_16 at most
   1000 um apart on the one clock net), repairs antennas and runs a closure
   round; it ran twice (28 and 2 buffers).
-- Open: the ECO revisions. ECO 1 ran on fix-2 to its final database: 226
-  cells added, 45 swept, none of the existing cells moved in round 1; after
-  round 2 and the last-violation stage it ends with setup -0.056 ns at ss,
-  hold +0.103 ns, 103 slew and capacitance pins and no antenna fault, so it
-  is not closed, and its views, except list and sign-off were not made (one
-  buffer that the stage put on a clock leaf also needs an except entry or a
-  rule against it). Neither revision has been signed off, so
-  `make signoff` has not given all three revisions in one run. Its trial on
-  close-3 showed what the revisions need: after two ECO rounds, 606 slew
-  pins on 22 long nets and setup -0.630 ns on one endpoint, which the
-  last-violation stage now run on each revision is meant to take. The
-  edge-aware penalty awaits the customer's validation, and a threshold of
-  255 (its reset value) disables it. The changed invalid rule of revision 2
-  awaits the post-filter owner's approval.
+- Open: the ECO revisions; neither is signed off, so `make signoff` has
+  not given all three revisions in one run. ECO 1 now closes in the flow
+  (run eco1-d: setup +0.063 ns, hold +0.101 ns, no slew pin, no antenna
+  fault, 59 existing cells moved in round 2), after four changes to the ECO
+  script found on runs eco1-a to eco1-c: new flip-flops sit in their own
+  clock leaf, two at most on a leaf of a wide branch; their input cones
+  gather at them; chains take them by distance with fixed counts; new loads
+  of an input port read its buffer. The whole sign-off of eco1-c, the run
+  before eco1-d, passed 27 checks and failed clocks, electrical
+  (`port_buffers`) and record, the first two on the faults that eco1-d
+  mends. SIGNOFF_ECO1_D ECO 2 ran only as a trial on eco1-c (round 1: 35
+  cells, 0 moved, routed clean); it has to be run on ECO 1's final
+  database. The edge-aware penalty awaits the customer's validation, and a
+  threshold of 255 (its reset value) disables it. The changed invalid rule
+  of revision 2 awaits the post-filter owner's approval.
 - Known weaknesses: the three channels across the west bank column are full
   (congestion map of close-3), so long nets there are fixed by buffers on
   their detours rather than routed straight; a second pass of the

@@ -476,4 +476,7 @@ Status
 
 The figures in this guide come from the runs named with them. The items that
 sign-off still leaves open are listed with their figures in the README,
-section "Status", and in the sign-off pending list.
+section "Status", and in the sign-off pending list. Revision 1's views and
+layout come from its run eco1-d, which is signed off (SIGNOFF PASS); revision 2
+has been run only as a trial on an earlier revision 1 database, so its
+views are not yet made.

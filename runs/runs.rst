@@ -741,3 +741,27 @@ sign-off runs named below.
   5 nets (14 slew pins); two closure rounds ended met: setup +0.063 ns,
   hold +0.101 ns, 0 slew and capacitance pins, 0 antenna faults. Chains
   1,581, 1,580, 1,580, 1,580, 1,580 on ``pix_clk`` and 104 on ``hclk``.
+
+  Project scripts on eco1-d (``make signoff-eco1``): gate-level reset,
+  latency and scan flush on the views' netlist pass (chains 1,581, 1,580,
+  1,580, 1,580, 1,580 and 104 flushed); ``check_clocks.tcl``: mean insertion
+  delay of ``pix_clk`` 4.275 ns at ss, 2.413 at tt, 1.587 at ff, of
+  ``hclk`` 1.454, 0.802, 0.536 ns; the floorplan check passes (utilization
+  43.82%). The whole ``signoff run --record`` ended ``SIGNOFF PASS
+  balaton_sgm_eco1: 29 passed; not applicable: lock, rebuilt, levels,
+  faults, record`` (``runs/signoff_eco1.txt``): setup +0.063 ns, hold
+  +0.101 ns, 364 cells added, 44 removed, 37 resized, 19 moved, 1,025 nets
+  rerouted, power 182.02 mW, DRC and LVS clean.
+
+ECO 2 trial on eco1-c
+---------------------
+
+``make eco2`` on eco1-c's database in a checkout of its own (6 threads, the
+ECO script of commit e64c601, which lacks eco1-d's leaf limit). Round 1
+added 35 cells (6 flip-flops), swept 6 gates, moved none, and routed with
+no violation and no antenna fault; round 2 started met (+0.051 ns at ss),
+resized 16 cells and moved 6; the last-violation stage put 2 buffers on 2
+nets (14 slew pins); the closure then found the revision met with no round:
+setup +0.051 ns, hold +0.103 ns, 0 slew pins, 0 antenna faults. Chains
+1,581, 1,581, 1,581, 1,580, 1,580 and 108. Its start is not revision 1's
+final database, so it is a trial of the script only; it was not signed off.

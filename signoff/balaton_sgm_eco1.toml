@@ -83,35 +83,35 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list: begin (written by make eco1-except, see flow/frozen_except.tcl)
 except = [
   "u_aggregator.s4_edge_reg", "u_aggregator.s5_edge_reg", "u_census.s3_edge_reg",
-  "u_regs.cfg_edge_threshold[0]_reg", "u_regs.cfg_edge_threshold[1]_reg", "u_regs.cfg_edge_threshold[2]_reg",
-  "u_regs.cfg_edge_threshold[3]_reg", "u_regs.cfg_edge_threshold[4]_reg", "u_regs.cfg_edge_threshold[5]_reg",
-  "u_regs.cfg_edge_threshold[6]_reg", "u_regs.cfg_edge_threshold[7]_reg", "u_regs.edge_threshold[0]_reg",
-  "u_regs.edge_threshold[1]_reg", "u_regs.edge_threshold[2]_reg", "u_regs.edge_threshold[3]_reg",
-  "u_regs.edge_threshold[4]_reg", "u_regs.edge_threshold[5]_reg", "u_regs.edge_threshold[6]_reg",
-  "u_regs.edge_threshold[7]_reg", "u_regs.read_edge_threshold_reg", "u_regs.taken_edge_threshold[0]_reg",
-  "u_regs.taken_edge_threshold[1]_reg", "u_regs.taken_edge_threshold[2]_reg", "u_regs.taken_edge_threshold[3]_reg",
-  "u_regs.taken_edge_threshold[4]_reg", "u_regs.taken_edge_threshold[5]_reg", "u_regs.taken_edge_threshold[6]_reg",
-  "u_regs.taken_edge_threshold[7]_reg", "u_regs.transfer_edge_threshold[0]_reg", "u_regs.transfer_edge_threshold[1]_reg",
-  "u_regs.transfer_edge_threshold[2]_reg", "u_regs.transfer_edge_threshold[3]_reg", "u_regs.transfer_edge_threshold[4]_reg",
-  "u_regs.transfer_edge_threshold[5]_reg", "u_regs.transfer_edge_threshold[6]_reg", "u_regs.transfer_edge_threshold[7]_reg",
+  "u_regs.cfg_edge_threshold[0]_reg", "u_regs.cfg_edge_threshold[1]_reg",
+  "u_regs.cfg_edge_threshold[2]_reg", "u_regs.cfg_edge_threshold[3]_reg",
+  "u_regs.cfg_edge_threshold[4]_reg", "u_regs.cfg_edge_threshold[5]_reg",
+  "u_regs.cfg_edge_threshold[6]_reg", "u_regs.cfg_edge_threshold[7]_reg",
+  "u_regs.edge_threshold[0]_reg", "u_regs.edge_threshold[1]_reg", "u_regs.edge_threshold[2]_reg",
+  "u_regs.edge_threshold[3]_reg", "u_regs.edge_threshold[4]_reg", "u_regs.edge_threshold[5]_reg",
+  "u_regs.edge_threshold[6]_reg", "u_regs.edge_threshold[7]_reg", "u_regs.read_edge_threshold_reg",
+  "u_regs.taken_edge_threshold[0]_reg", "u_regs.taken_edge_threshold[1]_reg",
+  "u_regs.taken_edge_threshold[2]_reg", "u_regs.taken_edge_threshold[3]_reg",
+  "u_regs.taken_edge_threshold[4]_reg", "u_regs.taken_edge_threshold[5]_reg",
+  "u_regs.taken_edge_threshold[6]_reg", "u_regs.taken_edge_threshold[7]_reg",
+  "u_regs.transfer_edge_threshold[0]_reg", "u_regs.transfer_edge_threshold[1]_reg",
+  "u_regs.transfer_edge_threshold[2]_reg", "u_regs.transfer_edge_threshold[3]_reg",
+  "u_regs.transfer_edge_threshold[4]_reg", "u_regs.transfer_edge_threshold[5]_reg",
+  "u_regs.transfer_edge_threshold[6]_reg", "u_regs.transfer_edge_threshold[7]_reg",
   "u_regs.write_edge_threshold_reg",
-  "_74834_", "_74835_", "_74836_", "_74837_", "_74839_", "_74840_", "_74841_", "_74842_",
-  "_74843_", "_74844_", "_74845_", "_74846_", "_74847_", "_74848_", "_74849_", "_74850_",
-  "_74851_", "_74852_", "_74853_", "_74855_", "_74856_", "_74857_", "_74858_", "_74859_",
-  "_74860_", "_74861_", "_74862_", "_74863_", "_74864_", "_74865_", "_74866_", "_74867_",
-  "_74868_", "_74869_", "_74870_", "_74871_", "_74872_", "_74873_", "_74947_", "_74948_",
-  "hold24459", "hold24460", "hold24762", "hold24789", "hold24833", "hold24946", "hold25002", "hold25131",
-  "place20389", "place20390", "place20391", "place20393", "place23336", "place23370",
-  "_40194_", "_40678_", "_41104_", "_41705_", "_41880_", "_42240_",
-  "_42361_", "_42719_", "_42811_", "_43014_", "_43029_", "_43265_",
-  "_43273_", "_43288_", "_43325_", "_43640_", "_43707_", "_45560_",
-  "_52349_", "_53476_", "_64273_", "_64594_", "_64595_", "_64597_",
-  "_64598_", "_64600_", "_64615_", "place15772", "place16190", "place16195",
-  "place16724", "place19269", "place21313", "place21314", "place22127", "place22730",
-  "place23534", "u_census.left_window[96]_reg", "u_regs.read_uniqueness_reg", "u_window_predictor.current_base[109]_reg", "wire23714", "wire23733",
-  "wire26083", "wire26087", "wire26096", "wire26109",
+  "_74322_", "_74323_", "_74324_", "_74325_", "_74327_", "_74328_", "_74329_", "_74330_",
+  "_74331_", "_74332_", "_74333_", "_74334_", "_74335_", "_74336_", "_74337_", "_74338_",
+  "_74339_", "_74340_", "_74341_", "_74343_", "_74344_", "_74345_", "_74346_", "_74347_",
+  "_74348_", "_74349_", "_74350_", "_74351_", "_74352_", "_74353_", "_74354_", "_74355_",
+  "_74356_", "_74357_", "_74358_", "_74359_", "_74360_", "_74361_", "_74435_", "_74436_",
+  "place20185", "place20186", "place20187", "place23213",
+  "_64102_", "_64105_", "_64108_", "_64109_", "_64113_", "_64115_", "_64116_", "_64117_",
+  "_64119_", "_70336_", "_74448_", "place18960", "place18975", "place18979", "place23421",
+  "u_aggregator.u_cost_store.g_bank[2].u_bank.read_data[29]_reg", "u_regs.read_uniqueness_reg",
+  "u_window_predictor.g_entry[40].stored_base[4]_reg",
+  "u_window_predictor.g_entry[56].stored_base[1]_reg",
 ]
-reason = "The 37 flip-flops of the edge threshold and the edge flag are new sinks on existing clock leaves. The 54 gates of the old read, transfer-request and P2 cones are swept, and 46 cells that slew and setup repair resized moved to fit."
+reason = "Written by flow/frozen_except.tcl from the revision's run: 37 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 44 gates of the replaced cones are swept, and 19 existing cells were moved by the repair's legalization or to make room."
 # except list: end
 
 [[goal]]

@@ -159,7 +159,8 @@ route: $(ROUTED)
 close: $(CLOSED)
 fix: $(FINAL)
 gds: $(GDS)
-views: $(VIEWS)
+# Hand-off of all three revisions: layout and views of the base, ECO 1 and ECO 2
+views: $(GDS) $(VIEWS) eco1-gds eco1-views eco2-gds eco2-views
 
 # Scan chains stitched by location
 $(SCANNED): $(SCRATCH)/scan.stamp

@@ -322,3 +322,14 @@ adds these cases to its bench:
 
 The edge-aware penalty revision must check that a ``PENALTY`` write, with 0
 in its reserved bits, leaves the threshold at its reset value of 255.
+
+Each revision's sign-off configuration names the project's SRAM model from
+the revision's copy, as the base's does. The first sign-off runs of both
+revisions (eco1-d, eco2-a) named no model, so their benches ran on the kit's
+behavioral model, and two memory-guard mutants survived there that the base
+catches: the write select of cost-store bank 6 and the column compare of
+the left line buffer's write guard (numbers 10 and 104 in the revisions'
+draws). With the model named, ``signoff run --only
+bench,mutants,coverage,gatesim,power`` on the same databases caught both;
+the survivors are then 0, 93 and 100, the same three changes as in the
+base.

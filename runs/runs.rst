@@ -765,3 +765,40 @@ nets (14 slew pins); the closure then found the revision met with no round:
 setup +0.051 ns, hold +0.103 ns, 0 slew pins, 0 antenna faults. Chains
 1,581, 1,581, 1,581, 1,580, 1,580 and 108. Its start is not revision 1's
 final database, so it is a trial of the script only; it was not signed off.
+
+ECO 2 run eco2-a on eco1-d
+--------------------------
+
+``make eco2`` on the final database of ECO 1 run eco1-d, in eco1-d's
+checkout (8 threads, the ECO script of commit 3ae4bd2). Figures are from
+``eco.txt``, ``timing.txt`` and ``close.txt`` of the run and from its
+sign-off.
+
+- Round 1 added 35 cells of the patch list (6 flip-flops: the status
+  synchronizer's two stages, the sticky flag, its seen flag, the status
+  toggle and the pixel side's per-frame flag), swept 6 gates of the old
+  cones, moved no existing cell and routed 52 nets with no violation and no
+  antenna fault. At the start setup was +0.063 ns at ss; after the edits the
+  fast corner had two hold misses (-0.027 ns), which the round's repair
+  mended. The new flip-flops joined chains 1, 2 and 5; the pixel side's
+  flag was stitched 400 um from its predecessor.
+- Round 2 found no change left to make; its repair resized 18 cells and
+  moved 8. The last-violation stage put 1 buffer on 1 net (4 slew pins), and
+  the closure found the revision met with no round: setup +0.063 ns, hold
+  +0.097 ns, 0 slew and capacitance pins, 0 antenna faults
+  (``build/eco2/fix/close/close.txt``). Chains 1,581, 1,581, 1,581, 1,580,
+  1,580 on ``pix_clk`` and 108 on ``hclk``. The run took 45 minutes.
+
+Project scripts on eco2-a (``make signoff-eco2``): gate-level reset,
+latency (11 cycles, 152 beats) and scan flush on the views' netlist pass;
+``check_clocks.tcl``: mean insertion delay of ``pix_clk`` 4.275 ns at ss,
+2.413 at tt, 1.587 at ff, of ``hclk`` 1.452, 0.801, 0.536 ns; the
+floorplan check passes (utilization 43.83%). The whole ``signoff run
+--record`` ended ``SIGNOFF PASS balaton_sgm_eco2: 29 passed; not
+applicable: lock, rebuilt, levels, faults, record``
+(``runs/signoff_eco2.txt``): setup +0.063 ns, hold +0.097 ns, 61 cells
+added, 6 removed, 8 resized, 3 moved, 169 nets rerouted, power 182.02 mW,
+static IR drop 0.198% on ``VPWR`` and 0.196% on ``VGND``, DRC and LVS
+clean. The lock was not compared in this run, since its checkout had no
+locked limits beside it; the limits file that the configuration includes
+is the base's, unchanged.

@@ -9,10 +9,14 @@ gds = "build/eco1/gds/balaton_sgm.gds"
 
 # Cost store and line buffers. The layout is made with a run-time copy of
 # the kit's LEF that gives each input pin a gate area, so that antenna
-# checks see the macro inputs.
+# checks see the macro inputs. The simulation model is the project's own, from
+# the revision's copy, with the kit model's pins and timing; it stops a run in
+# which one port writes an address that the other reads at the same edge, so
+# that the memory-guard mutants are caught in this revision as in the base.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/eco1/src/tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # Functional mode first, so that it is the main one
 [[mode]]

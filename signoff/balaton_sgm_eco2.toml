@@ -9,10 +9,14 @@ gds = "build/eco2/gds/balaton_sgm.gds"
 
 # Cost store and line buffers. The layout is made with a run-time copy of
 # the kit's LEF that gives each input pin a gate area, so that antenna
-# checks see the macro inputs.
+# checks see the macro inputs. The simulation model is the project's own, from
+# the revision's copy, with the kit model's pins and timing; it stops a run in
+# which one port writes an address that the other reads at the same edge, so
+# that the memory-guard mutants are caught in this revision as in the base.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["build/eco2/src/tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 # Functional mode first, so that it is the main one
 [[mode]]
@@ -81,8 +85,15 @@ reason = "the SRAM views give addr0, addr1 and wmask0 a 0.04 ns transition limit
 start = "build/eco1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list: begin (written by make eco2-except, see flow/frozen_except.tcl)
-except = []
-reason = "The cells that revision 2 adds to the clock tree, sweeps or moves are listed here from its run."
+except = [
+  "u_regs.status_flags[3]_reg", "u_regs.status_seen[3]_reg", "u_regs.status_toggle[3]_reg",
+  "u_regs.u_status_sync.first_stage[3]_reg", "u_regs.u_status_sync.q[3]_reg",
+  "u_regs.window_edge_seen_reg",
+  "_63153_", "_63168_", "_63169_", "_74434_", "eco1_gate_364", "eco1_gate_368",
+  "u_aggregator.u_winner.s9_position[2]_reg", "u_aggregator.u_winner.s9_position[3]_reg",
+  "wire25250",
+]
+reason = "Written by flow/frozen_except.tcl from the revision's run: 6 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 6 gates of the replaced cones are swept, and 3 existing cells were moved by the repair's legalization or to make room."
 # except list: end
 
 [[goal]]

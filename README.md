@@ -36,26 +36,28 @@ the SRAM has only a typical view, so figures through it are estimates.
 ECO 1 gives the whole `signoff run --record` on run eco1-d (the ECO
 script of commit 3ae4bd2, `runs/signoff_eco1.txt`) and, where marked, the
 sign-off of eco1-c, the run before it
-(`runs/runs.rst`, "ECO 1 runs eco1-a to eco1-d"). ECO 2 gives a trial on
-eco1-c's database, which is not the revision's start.
+(`runs/runs.rst`, "ECO 1 runs eco1-a to eco1-d"). ECO 2 gives the whole
+`signoff run --record` on run eco2-a, the same script on eco1-d's final
+database (`runs/signoff_eco2.txt`, `runs/runs.rst`, "ECO 2 run eco2-a on
+eco1-d").
 
-| Target | Specification | Base (fix-2) | ECO 1 (eco1-d, signed off; eco1-c where marked) | ECO 2 (trial on eco1-c, not signed off) |
+| Target | Specification | Base (fix-2) | ECO 1 (eco1-d, signed off; eco1-c where marked) | ECO 2 (eco2-a, signed off) |
 | --- | --- | --- | --- | --- |
-| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched bench in sign-off, eco1-c) | 1.0 (patched RTL bench) |
-| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench, patched synthesis) |
-| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells in round 1 (189 gates copied, 37 flip-flops), 44 gates swept; eco1-c sign-off: 364 added, 44 removed, 34 resized, 19 moved | round 1: +35 cells (6 flip-flops), 6 gates swept, 0 moved |
-| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | met (+0.063 ns worst in sign-off) | met in the flow (+0.051 ns) |
-| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (+0.101 ns worst in sign-off) | met in the flow (+0.103 ns) |
-| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | met (electrical passes, port buffers included; eco1-c had failed `port_buffers`) | 0 pins in the flow |
-| Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | met (clocks passes; eco1-c had failed with 209 ps at tt on 11 new hclk register clock pins) | not measured |
-| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | 4.275 ns (`check_clocks.tcl` on eco1-d; hclk 1.454 ns) | not finished |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults | round 1: 0 router violations, 0 antenna faults |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | clean | not run |
-| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | 182.02 mW; power and ir pass (eco1-c: 0.198% VPWR, 0.196% VGND) | not run |
-| Equivalence, RTL | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | not run |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% (floorplan check) | 43.82% (floorplan check); frozen passes (ports, pins, pin order, outline, placement and clock tree, with the run's except list), 19 cells moved | not run |
-| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed (eco1-d views netlist; gate-level reset and latency pass too) | 1,581 1,581 1,581 1,580 1,580, 108 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants pass (eco1-c: 28 of 30, 17 of 20) | 28 of 30, 17 of 20 (RTL) |
+| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched bench in sign-off, eco1-c) | 1.0 (patched bench in sign-off) |
+| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench; gate-level latency script on the views' netlist) |
+| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells in round 1 (189 gates copied, 37 flip-flops), 44 gates swept; eco1-c sign-off: 364 added, 44 removed, 34 resized, 19 moved | round 1: +35 cells (6 flip-flops), 6 gates swept, 0 moved; sign-off: 61 added, 6 removed, 8 resized, 3 moved |
+| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | met (+0.063 ns worst in sign-off) | met (+0.063 ns worst in sign-off) |
+| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (+0.101 ns worst in sign-off) | met (+0.097 ns worst in sign-off) |
+| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | met (electrical passes, port buffers included; eco1-c had failed `port_buffers`) | met (electrical passes) |
+| Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | met (clocks passes; eco1-c had failed with 209 ps at tt on 11 new hclk register clock pins) | met (clocks passes) |
+| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | 4.275 ns (`check_clocks.tcl` on eco1-d; hclk 1.454 ns) | 4.275 ns (`check_clocks.tcl` on eco2-a; hclk 1.452 ns) |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | clean | clean |
+| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | 182.02 mW; power and ir pass (eco1-c: 0.198% VPWR, 0.196% VGND) | 182.02 mW; 0.198% VPWR, 0.196% VGND |
+| Equivalence, RTL | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% (floorplan check) | 43.82% (floorplan check); frozen passes (ports, pins, pin order, outline, placement and clock tree, with the run's except list), 19 cells moved | 43.83% (floorplan check); frozen passes against eco1-d, 3 cells moved |
+| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed (eco1-d views netlist; gate-level reset and latency pass too) | 1,581 1,581 1,581 1,580 1,580, 108, all flushed; gate-level reset and latency pass |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants pass (eco1-c: 28 of 30, 17 of 20) | 28 of 30, 17 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | coverage passes (eco1-c: 100% lines, 98.7% branches) | 100% lines, 98.8% branches |
 
 ## Status
@@ -65,8 +67,9 @@ The base is signed off. The whole `signoff run --record` on fix-2 ends
 levels, faults, record`, and the project's own scripts pass on the same
 database: gate-level reset, latency and scan flush on the views' netlist,
 `check_clocks.tcl` at three corners and the floorplan check (utilization
-43.76%). `signoff/pending` has no row. ECO 1 is signed off on run eco1-d (below);
-ECO 2 is not.
+43.76%). `signoff/pending` has no row. ECO 1 is signed off on run eco1-d
+and ECO 2 on run eco2-a (below). Open: one `make signoff` of all three
+revisions from an empty build folder, which has not yet ended.
 
 - Closed since close-3 by the last-violation stage (`flow/fix.tcl`, runs
   fix-1 and fix-2): the 136 slew pins at ss, the antenna fault and the late
@@ -84,9 +87,7 @@ ECO 2 is not.
   not applicable: lock, rebuilt, levels, faults, record`
   (`runs/signoff_eco1.txt`), with setup +0.063 ns and hold +0.101 ns in
   sign-off, 364 cells added, 44 removed, 37 resized, 19 moved
-  (`cells_moved` at most 200), 182.02 mW. Open: ECO 2, and one
-  `make signoff` of all three revisions from a clean checkout, which has
-  not been run. ECO 1 closes in the flow
+  (`cells_moved` at most 200), 182.02 mW. ECO 1 closes in the flow
   (run eco1-d: setup +0.063 ns, hold +0.101 ns, no slew pin, no antenna
   fault, 59 existing cells moved in round 2), after four changes to the ECO
   script found on runs eco1-a to eco1-c: new flip-flops sit in their own
@@ -95,10 +96,18 @@ ECO 2 is not.
   of an input port read its buffer. The whole sign-off of eco1-c, the run
   before eco1-d, passed 27 checks and failed clocks, electrical
   (`port_buffers`) and record, the first two on the faults that eco1-d
-  mends. ECO 2 ran only as a trial on eco1-c, with the script before
-  eco1-d's leaf limit (met in the flow: setup +0.051 ns, hold +0.103 ns, 0
-  slew pins, 0 antenna faults, 0 cells moved in round 1); it has to be run
-  on ECO 1's final database and signed off. The edge-aware penalty awaits the customer's validation, and a
+  mends.
+- ECO 2 is signed off on run eco2-a, the same ECO script on eco1-d's final
+  database: the whole `signoff run --record` (`make signoff-eco2`) ends
+  `SIGNOFF PASS balaton_sgm_eco2: 29 passed; not applicable: lock,
+  rebuilt, levels, faults, record` (`runs/signoff_eco2.txt`), with setup
+  +0.063 ns and hold +0.097 ns in sign-off, 61 cells added, 6 removed, 8
+  resized, 3 moved, 182.02 mW; its gate-level reset, latency and scan
+  flush, clock and floorplan scripts pass. The lock was not compared in
+  the sign-off runs of eco1-d and eco2-a, whose checkouts had no locked
+  limits beside them; both configurations include the base's limits file
+  unchanged.
+- The edge-aware penalty awaits the customer's validation, and a
   threshold of 255 (its reset value) disables it. The changed invalid rule
   of revision 2 awaits the post-filter owner's approval.
 - Known weaknesses: the three channels across the west bank column are full
@@ -113,6 +122,11 @@ ECO 2 is not.
 - Mutant survivors: 0 and 93 are proved equivalent at the ports of the
   register block (`tests/formal/prove_reset_mutants.py`); 100 changes no
   port in any bench case, by the argument in the test plan, without proof.
+  The revisions' survivors are the same three changes once their
+  configurations name the project's SRAM model; the sign-off runs of eco1-d
+  and eco2-a named none, and two memory-guard mutants survived there (test
+  plan, "Later revisions"). The proof of 0 and 93 was run on the base's
+  register block only.
 
 ## Layout of the repository
 

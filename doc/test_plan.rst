@@ -333,3 +333,13 @@ draws). With the model named, ``signoff run --only
 bench,mutants,coverage,gatesim,power`` on the same databases caught both;
 the survivors are then 0, 93 and 100, the same three changes as in the
 base.
+
+The reset mutant proofs of the register block run on each revision too
+(``make formal`` runs the base's and both revisions'). The revisions'
+``formal.patch`` files add the new ports to the miter: revision 1 compares
+``cfg_edge_threshold`` as a further output, and revision 2 drives
+``evt_window_edge`` and ``frame_start`` as free inputs and gives the status
+synchronizer its fourth bit. On the patched copies of both revisions all six
+runs ended as expected (cover reached, unchanged copy and both mutants
+proved equal at 4 edges, both mutants failing at 0 edges) in ``make
+formal`` of commit 9a0ee38's successor, the commit that adds the patches.

@@ -139,3 +139,12 @@ eco1-except: $(BUILD)/eco1/final.odb
 eco2-except: $(BUILD)/eco2/final.odb
 	START=$(ECO2_START) FINAL=$(BUILD)/eco2/final.odb OUT=$(BUILD)/eco2/except.toml $(OPENROAD) flow/frozen_except.tcl | grep '^frozen_except:'
 	python3 flow/splice_except.py signoff/$(DESIGN)_eco2.toml $(BUILD)/eco2/except.toml
+
+# Reset mutant proofs of the register block, on the base and on each
+# revision's patched copy (the patches extend the miter with the revision's
+# new ports)
+.PHONY: formal
+formal: eco1-src eco2-src
+	python3 tests/formal/prove_reset_mutants.py --work $(BUILD)/formal
+	python3 $(BUILD)/eco1/src/tests/formal/prove_reset_mutants.py --work $(BUILD)/eco1/formal
+	python3 $(BUILD)/eco2/src/tests/formal/prove_reset_mutants.py --work $(BUILD)/eco2/formal

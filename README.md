@@ -125,8 +125,9 @@ revisions from an empty build folder, which has not yet ended.
   The revisions' survivors are the same three changes once their
   configurations name the project's SRAM model; the sign-off runs of eco1-d
   and eco2-a named none, and two memory-guard mutants survived there (test
-  plan, "Later revisions"). The proof of 0 and 93 was run on the base's
-  register block only.
+  plan, "Later revisions"). The proof of 0 and 93 holds on both
+  revisions' register blocks too (`make formal`, with each revision's
+  `formal.patch`).
 
 ## Layout of the repository
 

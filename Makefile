@@ -214,13 +214,14 @@ $(FINAL_SPEF) &: $(SCRATCH)/extract_fix_final.stamp
 # Timing closure on the routed database, in rounds of repair, routing and
 # extraction until the extracted timing is met: $(1) the start database,
 # $(2) its parasitics' prefix, $(3) the build folder of the rounds, whose
-# close/ receives them, $(4) the last round that repairs
+# close/ receives them, $(4) the last round that repairs, $(5) settings put
+# before each closure run (the ECO revisions give their thread count)
 define close_rounds
 	@mkdir -p $(3)/close
 	@rm -f $(3)/close/final.odb $(3)/close/final.def $(3)/close/round_*
 	@database=$(1); spef=$(2); round=1; \
 	while :; do \
-	  BUILD_DIR=$(3) ROUND=$$round LAST_ROUND=$(4) INPUT_DB=$$database INPUT_SPEF=$$spef $(OPENROAD) flow/close.tcl > $(3)/close/close_$$round.log 2>&1 \
+	  $(5) BUILD_DIR=$(3) ROUND=$$round LAST_ROUND=$(4) INPUT_DB=$$database INPUT_SPEF=$$spef $(OPENROAD) flow/close.tcl > $(3)/close/close_$$round.log 2>&1 \
 	    || { tail -20 $(3)/close/close_$$round.log; exit 1; }; \
 	  grep -E '^[0-9:]+ close:' $(3)/close/close_$$round.log; \
 	  [ -f $(3)/close/final.odb ] && break; \

@@ -342,4 +342,4 @@ The reset mutant proofs of the register block run on each revision too
 synchronizer its fourth bit. On the patched copies of both revisions all six
 runs ended as expected (cover reached, unchanged copy and both mutants
 proved equal at 4 edges, both mutants failing at 0 edges) in ``make
-formal`` of commit 9a0ee38's successor, the commit that adds the patches.
+formal`` at commit dc94589, which adds the patches.

@@ -12,6 +12,13 @@ ECO2_START_SPEF := $(BUILD)/eco1/final_max.spef $(BUILD)/eco1/final_nom.spef $(B
 ECO1_START_CHAINS := $(BUILD)/scan/chains.txt
 ECO2_START_CHAINS := $(BUILD)/eco1/chains.txt
 
+# Thread count of each revision's ECO stages (the OpenROAD runs of the two
+# rounds, the last-violation stage and the closure rounds). A run repeats
+# exactly only at the same count, so each revision keeps the count of its
+# signed-off run: 6 for ECO 1 (run eco1-d) and 8 for ECO 2 (run eco2-a).
+ECO1_THREADS ?= 6
+ECO2_THREADS ?= 8
+
 .PHONY: eco eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco1-gds eco2-gds eco1-views eco2-views
 
 eco: eco1-gds eco1-views eco2-gds eco2-views
@@ -81,23 +88,23 @@ $(BUILD)/$(1)/synth/$(DESIGN).v: $(SCRATCH)/$(1)_synth.stamp
 $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
 	@mkdir -p $(BUILD)/$(1)/round_1 $(BUILD)/$(1)/round_2 $(BUILD)/$(1)/fix
 	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/chains.txt
-	BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(3) START_SPEF="$(4)" CHAINS=$(5) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
+	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(3) START_SPEF="$(4)" CHAINS=$(5) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_1/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_1/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_1/eco.log
 	$$(call extract,$(BUILD)/$(1)/round_1/final.odb,final,$(BUILD)/$(1)/round_1)
-	BUILD_DIR=$(BUILD)/$(1)/round_2 REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
+	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1)/round_2 REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
 	  START_SPEF="$(BUILD)/$(1)/round_1/final_max.spef $(BUILD)/$(1)/round_1/final_nom.spef $(BUILD)/$(1)/round_1/final_min.spef" \
 	  CHAINS=$(BUILD)/$(1)/round_1/chains.txt PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_2/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_2/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_2/eco.log
 	$$(call extract,$(BUILD)/$(1)/round_2/final.odb,final,$(BUILD)/$(1)/round_2)
-	BUILD_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/round_2/final.odb INPUT_SPEF=$(BUILD)/$(1)/round_2/final INPUT_ANTENNA=$(BUILD)/$(1)/round_2/antenna.txt \
+	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/round_2/final.odb INPUT_SPEF=$(BUILD)/$(1)/round_2/final INPUT_ANTENNA=$(BUILD)/$(1)/round_2/antenna.txt \
 	  $(OPENROAD) flow/fix.tcl > $(BUILD)/$(1)/fix/fix.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix.log
-	BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
+	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix_antenna.log
 	$$(call extract,$(BUILD)/$(1)/fix/edited.odb,edited,$(BUILD)/$(1)/fix)
-	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2)
+	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2,THREADS=$(6))
 	cp $(BUILD)/$(1)/round_2/chains.txt $(BUILD)/$(1)/chains.txt
 	cp $(BUILD)/$(1)/fix/close/final.def $(BUILD)/$(1)/final.def
 	cp $(BUILD)/$(1)/fix/close/final.odb $(BUILD)/$(1)/final.odb
@@ -126,8 +133,8 @@ $(BUILD)/$(1)/views/$(DESIGN).v: $(SCRATCH)/$(1)_views.stamp
 	done
 endef
 
-$(eval $(call eco_revision,eco1,$(ECO1_PATCHES),$(ECO1_START),$(ECO1_START_SPEF),$(ECO1_START_CHAINS)))
-$(eval $(call eco_revision,eco2,$(ECO2_PATCHES),$(ECO2_START),$(ECO2_START_SPEF),$(ECO2_START_CHAINS)))
+$(eval $(call eco_revision,eco1,$(ECO1_PATCHES),$(ECO1_START),$(ECO1_START_SPEF),$(ECO1_START_CHAINS),$(ECO1_THREADS)))
+$(eval $(call eco_revision,eco2,$(ECO2_PATCHES),$(ECO2_START),$(ECO2_START_SPEF),$(ECO2_START_CHAINS),$(ECO2_THREADS)))
 $(ECO2_START_CHAINS): $(ECO2_START) ;
 
 # The except list of each revision's frozen table, from its start and final

@@ -423,9 +423,10 @@ in revisions 1 and 2. No register read tells revision 1 from revision 2.
 Hand-off files
 --------------
 
-``make views`` writes the base set into ``build/views``, and the ECO flow
-writes the same set for each revision under ``build/eco1/views`` and
-``build/eco2/views``. All revisions keep the cell name ``balaton_sgm`` and
+``make views`` builds the layout and writes the same set of views for each
+of the three revisions: ``build/views`` for the base, ``build/eco1/views``
+and ``build/eco2/views`` for the revisions. Each timing model is written in
+a session of its own corner. All revisions keep the cell name ``balaton_sgm`` and
 the library names, so load the views of one revision at a time.
 
 .. list-table::
@@ -474,9 +475,15 @@ The GDS contains the standard cells and the SRAM macros merged in.
 Status
 ------
 
-The figures in this guide come from the runs named with them. The items that
-sign-off still leaves open are listed with their figures in the README,
-section "Status", and in the sign-off pending list. Revision 1's views and
-layout come from its run eco1-d, which is signed off (SIGNOFF PASS); revision 2
-has been run only as a trial on an earlier revision 1 database, so its
-views are not yet made.
+The figures in this guide come from the runs named with them. Release 1.0
+holds three revisions, each signed off by the whole ``signoff run`` on its
+final database (SIGNOFF PASS): the base on run fix-2, revision 1 on run
+eco1-d (the ECO script on fix-2) and revision 2 on run eco2-a (the same
+script on eco1-d's final database). Their views and layouts are those of
+these runs. The README, section "Status", lists what is still open, among
+it a single ``make signoff`` of all three revisions from an empty build
+folder; the sign-off pending list has no row.
+
+Revision 1's edge-aware penalty awaits the customer's validation; leave
+``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's
+changed invalid rule awaits the post-filter owner's approval.

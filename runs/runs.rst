@@ -800,5 +800,48 @@ applicable: lock, rebuilt, levels, faults, record``
 added, 6 removed, 8 resized, 3 moved, 169 nets rerouted, power 182.02 mW,
 static IR drop 0.198% on ``VPWR`` and 0.196% on ``VGND``, DRC and LVS
 clean. The lock was not compared in this run, since its checkout had no
-locked limits beside it; the limits file that the configuration includes
-is the base's, unchanged.
+locked limits beside it; the second sign-off (below) compared it.
+
+Second sign-off of eco1-d and eco2-a
+------------------------------------
+
+The first sign-off runs of both revisions named no simulation model for the
+SRAM, so their benches used the kit's behavioral model. Two memory-guard
+mutants that the base catches survived there: the write select of
+cost-store bank 6 and the column compare of the left line buffer's write
+guard (28 of 30 and 17 of 20). Commit 9a0ee38 names the project's model in
+both configurations; ``signoff run --only bench,mutants,coverage,gatesim,power``
+on the same databases then caught both, and the whole sign-off was run
+again on each (``make signoff-eco1``, ``make signoff-eco2``, in eco1-d's
+checkout at 9a0ee38, now with the locked limits beside it, so the lock was
+compared).
+
+- eco1-d: ``SIGNOFF PASS balaton_sgm_eco1: 30 passed; not applicable:
+  rebuilt, levels, faults, record`` (``runs/signoff_eco1.txt``); mutants 29
+  of 30 and 18 of 20, coverage 100% of lines and 98.7% of branches; every
+  other figure as in the first run (setup +0.063 ns, hold +0.101 ns, 19
+  cells moved, 182.02 mW). Gate-level reset, latency and scan flush, the
+  clock check and the floorplan check passed again.
+- eco2-a: ``SIGNOFF PASS balaton_sgm_eco2: 30 passed; not applicable:
+  rebuilt, levels, faults, record`` (``runs/signoff_eco2.txt``); mutants 29
+  of 30 and 18 of 20, coverage 100% of lines and 98.8% of branches; every
+  other figure as in the first run (setup +0.063 ns, hold +0.097 ns, 3
+  cells moved, 182.02 mW). Gate-level reset, latency and scan flush, the
+  clock check and the floorplan check passed again.
+
+Release run rel-1
+-----------------
+
+``make -j3 signoff`` in a fresh clone of commit d5ae267 with an empty build
+folder, started at 08:19 (the session's clock), beside the sign-off runs
+above. The clone was fast-forwarded to commit 0b13b7a while the base stages
+ran; those commits change no base stage input, and the stamps, which hash
+each stage's inputs, confirmed it. At 10:55, when the base's final database
+was made, make was stopped and started again in the same folder, so that
+the ECO stages would read the checkout's new ``flow/eco.mk`` (the pinned
+thread counts); no finished stage was redone.
+
+- Base: synthesis to the final database in 2 hours 36 minutes at 8 threads.
+  ``build/close/final.def``, ``build/fix/final.def`` and the scan chains are
+  byte for byte those of fix-2's build, and the patched synthesis of ECO 1
+  is byte for byte eco1-d's.

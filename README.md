@@ -19,115 +19,116 @@ paths and the winner of the aggregator, pink the register block), macros
 dark grey, met4 and met5 straps blue-grey, pins magenta, clock cells black.
 Fill, decap, taps and diodes are left out.
 
+## Release 1.0
+
+Release 1.0 holds three revisions of the block, each signed off by the whole
+`signoff run --record` on its own final database (SIGNOFF PASS), with the
+project's gate-level reset, latency and scan-flush scripts, the clock check
+and the floorplan check passing on the same database:
+
+- the base, run fix-2: the flow of commit 6f0e6f1 (`runs/signoff_fix2.txt`);
+- revision 1, the edge-aware penalty (ECO 1), run eco1-d: the ECO script of
+  commit 3ae4bd2 on fix-2 (`runs/signoff_eco1.txt`);
+- revision 2, the window-edge rejection (ECO 2), run eco2-a: the same script
+  on eco1-d's final database (`runs/signoff_eco2.txt`).
+
+The revisions' sign-offs were run with the configurations of commit
+9a0ee38, which name the project's SRAM model (the first sign-offs of eco1-d
+and eco2-a had named none; see "Status"). Later commits change no file that
+these databases are built from: the revisions' copies gain the proof
+patches, which synthesis does not read, and `flow/eco.mk` pins the thread
+counts that the two runs used. The three were signed off in separate runs of
+`make signoff-base`, `make signoff-eco1` and `make signoff-eco2`, whose
+stages `make` built over several sessions, each redone only when its
+inputs' content changed. One `make signoff` of all three from an empty
+build folder has not ended: it takes longer than a working session (see
+"Status").
+
+The edge-aware penalty awaits the customer's validation: `EDGE_THRESHOLD`
+resets to 255, which disables it and gives the base's outputs bit for bit.
+Revision 2's changed invalid rule awaits the post-filter owner's approval.
+
 ## Targets and results
 
-The base figures come from the whole `signoff run --record` on fix-2, the
-final database of the flow of commit 6f0e6f1 (`runs/signoff_fix2.txt`,
-`runs/signoff.csv`), and from the project's own scripts on the same
-database (run by `make signoff-base`: gate-level reset, latency and scan
-flush, `check_clocks.tcl` at three corners, the floorplan check; that
-target's own `signoff run` failed only on the three pending rows that fix-2
-had emptied, so the rows were removed and `signoff run --record` was run
-again on the same database). The stages were
-built by `make` in one build folder over several sessions, each redone when
-its inputs changed; `make signoff` was not run from a clean checkout in one
-go. Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV;
-the SRAM has only a typical view, so figures through it are estimates.
-ECO 1 gives the whole `signoff run --record` on run eco1-d (the ECO
-script of commit 3ae4bd2, `runs/signoff_eco1.txt`) and, where marked, the
-sign-off of eco1-c, the run before it
-(`runs/runs.rst`, "ECO 1 runs eco1-a to eco1-d"). ECO 2 gives the whole
-`signoff run --record` on run eco2-a, the same script on eco1-d's final
-database (`runs/signoff_eco2.txt`, `runs/runs.rst`, "ECO 2 run eco2-a on
-eco1-d").
+Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV; the
+SRAM has only a typical view, so figures through it are estimates. Each
+column comes from that revision's sign-off run named above and from the
+project's scripts on the same database (`runs/runs.rst` gives each run).
 
-| Target | Specification | Base (fix-2) | ECO 1 (eco1-d, signed off; eco1-c where marked) | ECO 2 (eco2-a, signed off) |
+| Target | Specification | Base (fix-2) | ECO 1 (eco1-d) | ECO 2 (eco2-a) |
 | --- | --- | --- | --- | --- |
-| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 (patched bench in sign-off, eco1-c) | 1.0 (patched bench in sign-off) |
-| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11 (bench) | 11 (bench; gate-level latency script on the views' netlist) |
-| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist of the final database | +226 cells in round 1 (189 gates copied, 37 flip-flops), 44 gates swept; eco1-c sign-off: 364 added, 44 removed, 34 resized, 19 moved | round 1: +35 cells (6 flip-flops), 6 gates swept, 0 moved; sign-off: 61 added, 6 removed, 8 resized, 3 moved |
-| Setup, all corners, both modes | met | met (+0.071 ns worst in sign-off) | met (+0.063 ns worst in sign-off) | met (+0.063 ns worst in sign-off) |
-| Hold, all corners, both modes | met | met (+0.101 ns worst in sign-off) | met (+0.101 ns worst in sign-off) | met (+0.097 ns worst in sign-off) |
-| Slew, capacitance | Liberty and SDC limits | met at every corner in both modes | met (electrical passes, port buffers included; eco1-c had failed `port_buffers`) | met (electrical passes) |
-| Clocks | port registers within 0.5 ns, clock pins under 150 ps at tt | met (clocks check passes) | met (clocks passes; eco1-c had failed with 209 ps at tt on 11 new hclk register clock pins) | met (clocks passes) |
-| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns (4.468 after the tree) | 4.275 ns (`check_clocks.tcl` on eco1-d; hclk 1.454 ns) | 4.275 ns (`check_clocks.tcl` on eco2-a; hclk 1.452 ns) |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults | 0 router violations, 0 antenna faults |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | clean | clean |
-| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; static IR drop 0.198% VPWR, 0.196% VGND | 182.02 mW; power and ir pass (eco1-c: 0.198% VPWR, 0.196% VGND) | 182.02 mW; 0.198% VPWR, 0.196% VGND |
-| Equivalence, RTL | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% (floorplan check) | 43.82% (floorplan check); frozen passes (ports, pins, pin order, outline, placement and clock tree, with the run's except list), 19 cells moved | 43.83% (floorplan check); frozen passes against eco1-d, 3 cells moved |
-| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed (eco1-d views netlist; gate-level reset and latency pass too) | 1,581 1,581 1,581 1,580 1,580, 108, all flushed; gate-level reset and latency pass |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | mutants pass (eco1-c: 28 of 30, 17 of 20) | 28 of 30, 17 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | coverage passes (eco1-c: 100% lines, 98.7% branches) | 100% lines, 98.8% branches |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable) | PASS, 30 passed (lock compared) | PASS, 30 passed (lock compared) |
+| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
+| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist |
+| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist | 47,380 after synthesis of the patched copy; ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy; ECO: 61 added, 6 removed, 8 resized |
+| Cells moved | at most 200 a revision | - | 19 | 3 |
+| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns |
+| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns |
+| Slew, capacitance | Liberty and SDC limits | met | met | met |
+| Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) |
+| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | clean (same) | clean (same) |
+| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) |
+| Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% |
+| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches |
 
 ## Status
 
-The base is signed off. The whole `signoff run --record` on fix-2 ends
-`SIGNOFF PASS balaton_sgm: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, and the project's own scripts pass on the same
-database: gate-level reset, latency and scan flush on the views' netlist,
-`check_clocks.tcl` at three corners and the floorplan check (utilization
-43.76%). `signoff/pending` has no row. ECO 1 is signed off on run eco1-d
-and ECO 2 on run eco2-a (below). Open: one `make signoff` of all three
-revisions from an empty build folder, which has not yet ended.
+Closed: the base, ECO 1 and ECO 2, each signed off as above;
+`signoff/pending` has no row. Both ECOs are scripts on the routed database
+(`flow/eco.tcl`, two rounds, then the last-violation stage and closure
+rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
+order, outline, placement and the clock tree as they were, with the new
+sinks and moved cells listed in each configuration's except list.
 
-- Closed since close-3 by the last-violation stage (`flow/fix.tcl`, runs
-  fix-1 and fix-2): the 136 slew pins at ss, the antenna fault and the late
-  port register. Their cause was in the routed wires: the three channels
-  across the west bank column are full, so 13 nets from the census and cost
-  region to the aggregator were routed round the column, up to 2.9 mm of
-  met1 and met2, and the closure rounds' `repair_design`, which times a
-  routed database from its own straight-line estimate (EST-0027), saw
-  nothing to repair. The stage walks each failing net's routed wire and puts
-  buffers on that path (buf_16 at most 800 um apart, clkbuf_16 at most
-  1000 um apart on the one clock net), repairs antennas and runs a closure
-  round; it ran twice (28 and 2 buffers).
-- ECO 1 is signed off on run eco1-d: the whole `signoff run --record`
-  (`make signoff-eco1`) ends `SIGNOFF PASS balaton_sgm_eco1: 29 passed;
-  not applicable: lock, rebuilt, levels, faults, record`
-  (`runs/signoff_eco1.txt`), with setup +0.063 ns and hold +0.101 ns in
-  sign-off, 364 cells added, 44 removed, 37 resized, 19 moved
-  (`cells_moved` at most 200), 182.02 mW. ECO 1 closes in the flow
-  (run eco1-d: setup +0.063 ns, hold +0.101 ns, no slew pin, no antenna
-  fault, 59 existing cells moved in round 2), after four changes to the ECO
-  script found on runs eco1-a to eco1-c: new flip-flops sit in their own
-  clock leaf, two at most on a leaf of a wide branch; their input cones
-  gather at them; chains take them by distance with fixed counts; new loads
-  of an input port read its buffer. The whole sign-off of eco1-c, the run
-  before eco1-d, passed 27 checks and failed clocks, electrical
-  (`port_buffers`) and record, the first two on the faults that eco1-d
-  mends.
-- ECO 2 is signed off on run eco2-a, the same ECO script on eco1-d's final
-  database: the whole `signoff run --record` (`make signoff-eco2`) ends
-  `SIGNOFF PASS balaton_sgm_eco2: 29 passed; not applicable: lock,
-  rebuilt, levels, faults, record` (`runs/signoff_eco2.txt`), with setup
-  +0.063 ns and hold +0.097 ns in sign-off, 61 cells added, 6 removed, 8
-  resized, 3 moved, 182.02 mW; its gate-level reset, latency and scan
-  flush, clock and floorplan scripts pass. The lock was not compared in
-  the sign-off runs of eco1-d and eco2-a, whose checkouts had no locked
-  limits beside them; both configurations include the base's limits file
-  unchanged.
-- The edge-aware penalty awaits the customer's validation, and a
-  threshold of 255 (its reset value) disables it. The changed invalid rule
-  of revision 2 awaits the post-filter owner's approval.
-- Known weaknesses: the three channels across the west bank column are full
-  (congestion map of close-3), so long nets there are fixed by buffers on
-  their detours rather than routed straight; a second pass of the
-  last-violation stage was needed because its closure round left one net at
-  0.80 ns; `repair_antennas` stopped with signal 11 when the stage removed
-  diodes, so diodes are moved, not removed (cause not found); the abstract
-  LEF blocks all of met5 over the block (`write_abstract_lef
-  -bloat_occupied_layers`), although only the supply straps use it; a
-  second repair round in one global-routing session stops with EST-0104.
+Open:
+
+- One `make signoff` of all three revisions from an empty build folder has
+  not ended. Run rel-1 (`make -j3 signoff` in a fresh clone with an empty
+  build folder, `runs/runs.rst`, "Release run rel-1") rebuilt the base to
+  its final database in 2 hours 36 minutes, and that database's DEF is
+  byte for byte fix-2's; its ECO stages and sign-offs had not ended when
+  this commit was made.
+
+Found and mended in this release:
+
+- The revisions' sign-off configurations named no simulation model for the
+  SRAM, so their benches ran on the kit's behavioral model, which does not
+  stop on a read of the address being written. Two memory-guard mutants
+  that the base catches survived there (28 of 30 and 17 of 20 in the first
+  sign-offs of eco1-d and eco2-a). The configurations now name the project's
+  model from each revision's copy; with it the revisions catch them, and
+  the survivors are the base's three (test plan, "Later revisions").
+- ECO 1's thread count: eco1-d ran at 6 threads, the flow's default is 8,
+  and a run repeats exactly only at a fixed count. `flow/eco.mk` now pins
+  6 for ECO 1 and 8 for ECO 2 (eco2-a's count).
+
+Known weaknesses:
+
+- The three channels across the west bank column are full (congestion map
+  of close-3), so long nets there are fixed by buffers on their detours
+  rather than routed straight; a second pass of the last-violation stage
+  was needed because its closure round left one net at 0.80 ns.
+- `repair_antennas` stopped with signal 11 when the stage removed diodes,
+  so diodes are moved, not removed (cause not found); a second repair round
+  in one global-routing session stops with EST-0104; DRT-0106 was seen once
+  after a legalization retry in an ECO trial (cause not found).
+- ECO chains make detours to new flip-flops far from their predecessor (up
+  to 1.9 mm in ECO 1, 400 um in ECO 2), because each chain's count is fixed
+  to keep chains 0 to 4 balanced.
+- The abstract LEF blocks all of met5 over the block (`write_abstract_lef
+  -bloat_occupied_layers`), although only the supply straps use it.
+- `hclk` port-register skew at ss is 0.566 ns in ECO 2 against the 0.6 ns
+  limit.
 - Mutant survivors: 0 and 93 are proved equivalent at the ports of the
-  register block (`tests/formal/prove_reset_mutants.py`); 100 changes no
+  register block on the base and on both revisions
+  (`tests/formal/prove_reset_mutants.py`, `make formal`); 100 changes no
   port in any bench case, by the argument in the test plan, without proof.
-  The revisions' survivors are the same three changes once their
-  configurations name the project's SRAM model; the sign-off runs of eco1-d
-  and eco2-a named none, and two memory-guard mutants survived there (test
-  plan, "Later revisions"). The proof of 0 and 93 holds on both
-  revisions' register blocks too (`make formal`, with each revision's
-  `formal.patch`).
 
 ## Layout of the repository
 
@@ -163,16 +164,22 @@ when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes
 of the last-violation stage, stream-out),
-`make views` writes the hand-off views (abstract LEF, netlist, SPEF and
-Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, SDC of both modes)
-into `build/views`, `make check-clocks` reports insertion delay, skew and
-clock slew per clock and corner after the tree and on the final database,
-`make picture` draws the final database, and `make
-eco` builds both ECO revisions into `build/eco1` and `build/eco2`. `make
+`make views` builds the layout and writes the hand-off views of all three
+revisions (abstract LEF, netlist, SPEF and Liberty at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, each in a session of its own corner, SDC of
+both modes) into `build/views`, `build/eco1/views` and `build/eco2/views`,
+`make check-clocks` reports insertion delay, skew and clock slew per clock
+and corner after the tree and on the final database, `make picture` draws
+the final database, `make eco` builds both ECO revisions into `build/eco1`
+and `build/eco2` (ECO 1 at 6 threads and ECO 2 at 8, the counts of their
+signed-off runs; the base stages run at 8), and `make formal` runs the reset
+mutant proofs of the register block on the base and both revisions. `make
 signoff` builds the base and both revisions, and runs on each the scan,
 reset and latency scripts, the clock and floorplan checks and the whole
-`signoff run` (`make signoff-base` for the base alone). The base takes
-about three hours at 8 threads to the final database, and each revision
-about two and a half hours; the whole `signoff run` takes about 40 minutes. `python3 -m pytest model` tests the reference model, and
+`signoff run` (`make signoff-base`, `make signoff-eco1` and `make
+signoff-eco2` one at a time). From an empty build folder the base takes
+about 2 hours 40 minutes at 8 threads to its final database (run rel-1,
+beside other runs), ECO 1 about two hours at 6 threads, ECO 2 about 45
+minutes at 8, and each whole `signoff run` about 35 minutes. `python3 -m pytest model` tests the reference model, and
 `python3 model/gen_cases.py --check` checks that the committed cases match
 their generator.

@@ -480,9 +480,9 @@ holds three revisions, each signed off by the whole ``signoff run`` on its
 final database (SIGNOFF PASS): the base on run fix-2, revision 1 on run
 eco1-d (the ECO script on fix-2) and revision 2 on run eco2-a (the same
 script on eco1-d's final database). Their views and layouts are those of
-these runs. The README, section "Status", lists what is still open, among
-it a single ``make signoff`` of all three revisions from an empty build
-folder; the sign-off pending list has no row.
+these runs. One ``make signoff`` from an empty build folder (run rel-1,
+commit 0b13b7a) rebuilt all three byte for byte and ended SIGNOFF PASS on
+each. The sign-off pending list has no row.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

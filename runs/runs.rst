@@ -833,15 +833,35 @@ Release run rel-1
 -----------------
 
 ``make -j3 signoff`` in a fresh clone of commit d5ae267 with an empty build
-folder, started at 08:19 (the session's clock), beside the sign-off runs
+folder, started at 08:19 UTC on 25 December 2026, beside the sign-off runs
 above. The clone was fast-forwarded to commit 0b13b7a while the base stages
 ran; those commits change no base stage input, and the stamps, which hash
 each stage's inputs, confirmed it. At 10:55, when the base's final database
 was made, make was stopped and started again in the same folder, so that
 the ECO stages would read the checkout's new ``flow/eco.mk`` (the pinned
-thread counts); no finished stage was redone.
+thread counts); no finished base stage was redone, and the ECO copies and
+their synthesis were made again (the newer commit adds the proof patches)
+with byte-identical netlists.
 
 - Base: synthesis to the final database in 2 hours 36 minutes at 8 threads.
   ``build/close/final.def``, ``build/fix/final.def`` and the scan chains are
   byte for byte those of fix-2's build, and the patched synthesis of ECO 1
   is byte for byte eco1-d's.
+- Base sign-off (``make signoff-base``, beside ECO 1): gate-level reset,
+  latency and scan flush, ``check_clocks.tcl`` at three corners and the
+  floorplan check (43.76%) passed; ``SIGNOFF PASS balaton_sgm: 29 passed;
+  not applicable: frozen, rebuilt, levels, faults, record``: setup +0.071
+  ns, hold +0.101 ns, 181.62 mW, the figures of fix-2. The record it wrote
+  equals the committed one.
+- ECO 1 at 6 threads, 10:58 to 12:58. Its ``final.def`` and chains are byte
+  for byte eco1-d's. Sign-off (``make signoff-eco1``, beside ECO 2): the
+  project's scripts passed; ``SIGNOFF PASS balaton_sgm_eco1: 30 passed;
+  not applicable: rebuilt, levels, faults, record``, with eco1-d's figures.
+- ECO 2 at 8 threads, 13:00 to 13:45. Its ``final.def`` and chains are byte
+  for byte eco2-a's. Sign-off (``make signoff-eco2``): the project's scripts passed;
+  ``SIGNOFF PASS balaton_sgm_eco2: 30 passed; not applicable: rebuilt,
+  levels, faults, record``, with eco2-a's figures. Every record and except
+  list that the run wrote equals the committed one.
+
+The whole run took 6 hours 6 minutes, 08:19 to 14:25 UTC from the empty folder to the last verdict
+(``runs/signoff_rel1.txt`` holds the three sign-offs' console lines).

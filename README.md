@@ -21,10 +21,13 @@ Fill, decap, taps and diodes are left out.
 
 ## Release 1.0
 
-Release 1.0 holds three revisions of the block, each signed off by the whole
-`signoff run --record` on its own final database (SIGNOFF PASS), with the
-project's gate-level reset, latency and scan-flush scripts, the clock check
-and the floorplan check passing on the same database:
+Release 1.0 holds three revisions of the block. One `make -j3 signoff`
+from an empty build folder, run rel-1 at commit 0b13b7a
+(`runs/signoff_rel1.txt`, `runs/runs.rst`, "Release run rel-1"), built all
+three to GDS and views and ended SIGNOFF PASS on each, with the project's
+gate-level reset, latency and scan-flush scripts, the clock check and the
+floorplan check passing on each final database. Its databases are byte for
+byte (DEF and scan chains) those of the runs that first closed them:
 
 - the base, run fix-2: the flow of commit 6f0e6f1 (`runs/signoff_fix2.txt`);
 - revision 1, the edge-aware penalty (ECO 1), run eco1-d: the ECO script of
@@ -32,17 +35,14 @@ and the floorplan check passing on the same database:
 - revision 2, the window-edge rejection (ECO 2), run eco2-a: the same script
   on eco1-d's final database (`runs/signoff_eco2.txt`).
 
-The revisions' sign-offs were run with the configurations of commit
-9a0ee38, which name the project's SRAM model (the first sign-offs of eco1-d
-and eco2-a had named none; see "Status"). Later commits change no file that
-these databases are built from: the revisions' copies gain the proof
-patches, which synthesis does not read, and `flow/eco.mk` pins the thread
-counts that the two runs used. The three were signed off in separate runs of
-`make signoff-base`, `make signoff-eco1` and `make signoff-eco2`, whose
-stages `make` built over several sessions, each redone only when its
-inputs' content changed. One `make signoff` of all three from an empty
-build folder has not ended: it takes longer than a working session (see
-"Status").
+Run rel-1 was started at commit d5ae267 and its checkout was moved to
+0b13b7a while the base stages ran; the commits between change no base stage
+input, and make was started again in the same folder once the base's final
+database was made, so that the ECO stages ran at their pinned thread counts
+(6 for ECO 1, 8 for ECO 2). No finished base stage was redone; the ECO
+copies and their synthesis were made again, since the newer commit adds the
+proof patches to them, and gave byte-identical netlists. The whole run took
+6 hours 6 minutes (08:19 to 14:25 UTC).
 
 The edge-aware penalty awaits the customer's validation: `EDGE_THRESHOLD`
 resets to 255, which disables it and gives the base's outputs bit for bit.
@@ -51,13 +51,14 @@ Revision 2's changed invalid rule awaits the post-filter owner's approval.
 ## Targets and results
 
 Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV; the
-SRAM has only a typical view, so figures through it are estimates. Each
-column comes from that revision's sign-off run named above and from the
-project's scripts on the same database (`runs/runs.rst` gives each run).
+SRAM has only a typical view, so figures through it are estimates. Every
+figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
+--record` runs and the project's scripts on the same databases. They equal
+those of the first sign-offs of fix-2, eco1-d and eco2-a.
 
-| Target | Specification | Base (fix-2) | ECO 1 (eco1-d) | ECO 2 (eco2-a) |
+| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable) | PASS, 30 passed (lock compared) | PASS, 30 passed (lock compared) |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable) | PASS, 30 passed | PASS, 30 passed |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist |
 | Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist | 47,380 after synthesis of the patched copy; ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy; ECO: 61 added, 6 removed, 8 resized |
@@ -79,21 +80,17 @@ project's scripts on the same database (`runs/runs.rst` gives each run).
 
 ## Status
 
-Closed: the base, ECO 1 and ECO 2, each signed off as above;
+Closed: the base, ECO 1 and ECO 2, each signed off in the one run rel-1;
 `signoff/pending` has no row. Both ECOs are scripts on the routed database
 (`flow/eco.tcl`, two rounds, then the last-violation stage and closure
 rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new
 sinks and moved cells listed in each configuration's except list.
 
-Open:
-
-- One `make signoff` of all three revisions from an empty build folder has
-  not ended. Run rel-1 (`make -j3 signoff` in a fresh clone with an empty
-  build folder, `runs/runs.rst`, "Release run rel-1") rebuilt the base to
-  its final database in 2 hours 36 minutes, and that database's DEF is
-  byte for byte fix-2's; its ECO stages and sign-offs had not ended when
-  this commit was made.
+Open: nothing that sign-off judges. Not run: the SRAM's slow and fast
+views (the kit has only a typical one), a density check in DRC, the
+customer's validation of the edge-aware penalty and the post-filter owner's
+approval of revision 2's invalid rule.
 
 Found and mended in this release:
 
@@ -177,9 +174,10 @@ mutant proofs of the register block on the base and both revisions. `make
 signoff` builds the base and both revisions, and runs on each the scan,
 reset and latency scripts, the clock and floorplan checks and the whole
 `signoff run` (`make signoff-base`, `make signoff-eco1` and `make
-signoff-eco2` one at a time). From an empty build folder the base takes
-about 2 hours 40 minutes at 8 threads to its final database (run rel-1,
-beside other runs), ECO 1 about two hours at 6 threads, ECO 2 about 45
-minutes at 8, and each whole `signoff run` about 35 minutes. `python3 -m pytest model` tests the reference model, and
+signoff-eco2` one at a time). From an empty build folder, run rel-1
+took 2 hours 36 minutes to the base's final database (beside other runs),
+2 hours for ECO 1 at 6 threads, 48 minutes for ECO 2 at 8 and about 35
+minutes for each whole `signoff run`; with `make -j3`, a sign-off runs
+beside the next revision, and the whole `make signoff` took 6 hours 6 minutes (08:19 to 14:25 UTC). `python3 -m pytest model` tests the reference model, and
 `python3 model/gen_cases.py --check` checks that the committed cases match
 their generator.

@@ -87,10 +87,11 @@ rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new
 sinks and moved cells listed in each configuration's except list.
 
-Open: nothing that sign-off judges. Not run: the SRAM's slow and fast
-views (the kit has only a typical one), a density check in DRC, the
-customer's validation of the edge-aware penalty and the post-filter owner's
-approval of revision 2's invalid rule.
+Open: no sign-off check. Outside sign-off: the SRAM has no slow or fast
+view in the kit, so timing, power and IR drop through the macros are
+estimates; DRC did not check density; the edge-aware penalty awaits the
+customer's validation and revision 2's invalid rule the post-filter owner's
+approval.
 
 Found and mended in this release:
 

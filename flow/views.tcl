@@ -15,6 +15,149 @@ set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$build_dir/
 file mkdir $out_dir
 
 set typical_lib $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# The abstract writer bloats every occupied layer to the whole outline, met5
+# too. The block's met5 holds its supply straps alone, and those are its
+# supply pins, so the abstract needs no met5 obstruction: the top may route
+# and strap on met5 between the straps. This proves that no other met5 shape
+# exists (signal wires and vias, macro and cell geometry, pins of other
+# ports, straps that are not pins), then removes the met5 obstruction.
+proc box_key {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc open_met5 {lef} {
+  set block [ord::get_db_block]
+  set met5 [[ord::get_db_tech] findLayer met5]
+  set faults {}
+
+  # Supply pins on met5, by net
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $met5} continue
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend faults "port [$bterm getName] has a pin on met5"
+        }
+        dict set pins [list [[$bterm getNet] getName] {*}[box_key $box]] 1
+      }
+    }
+  }
+  if {[dict size $pins] == 0} {
+    lappend faults "no supply pin on met5"
+  }
+
+  # Special wiring on met5: each shape must be a pin shape of its own net
+  set straps 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          if {[$via getTopLayer] eq $met5} continue
+          if {[$via getBottomLayer] eq $met5} {
+            lappend faults "via above met5 on [$net getName]"
+          }
+          continue
+        }
+        if {[$box getTechLayer] ne $met5} continue
+        incr straps
+        if {![dict exists $pins [list [$net getName] {*}[box_key $box]]]} {
+          lappend faults "met5 shape [box_key $box] of [$net getName] is not a pin shape"
+        }
+      }
+    }
+  }
+
+  # Signal routing on met5
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set layers [list [[$decoder getTechVia] getTopLayer]]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set layers [list [[$decoder getVia] getTopLayer]]
+      } else {
+        set layers [list [$decoder getLayer]]
+      }
+      if {$met5 in $layers} {
+        lappend faults "signal net [$net getName] is routed on met5"
+        break
+      }
+    }
+  }
+
+  # Geometry of the masters placed in the block, and block obstructions
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getMaster] 1
+  }
+  foreach master [dict keys $masters] {
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq $met5} {
+        lappend faults "[$master getName] has a met5 obstruction"
+        break
+      }
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $met5} {
+            lappend faults "[$master getName]/[$mterm getName] has a met5 shape"
+          }
+        }
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $met5} {
+      lappend faults "the block has a met5 obstruction"
+    }
+  }
+
+  if {[llength $faults] > 0} {
+    foreach fault [lrange $faults 0 19] {
+      puts "views: $fault"
+    }
+    error "views: met5 holds [llength $faults] shapes other than the supply pins; the met5 obstruction stays"
+  }
+
+  # Remove the met5 layer and its rectangles from the OBS section
+  set in [open $lef r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set kept {}
+  set section ""
+  set removed 0
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set section obs
+    } elseif {$section ne "" && $word eq "END"} {
+      set section ""
+    } elseif {$section ne "" && $word eq "LAYER"} {
+      set section [expr {[lindex [string trim $line] 1] eq "met5" ? "met5" : "obs"}]
+    }
+    if {$section eq "met5"} {
+      incr removed
+      continue
+    }
+    lappend kept $line
+  }
+  if {$removed < 2} {
+    error "views: the abstract has no met5 obstruction to remove"
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  progress "views: met5 holds only the [dict size $pins] supply pin shapes ($straps strap shapes); met5 obstruction removed"
+}
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -27,6 +170,7 @@ progress "views: read $database for $view"
 # Abstract, netlist and constraints
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  open_met5 $out_dir/$design.lef
   progress "views: $out_dir/$design.lef"
 
   # Leave out the cells that have no logic

@@ -7,6 +7,12 @@ synth = "build/synth/balaton_sgm.v"
 odb = "build/fix/final.odb"
 gds = "build/gds/balaton_sgm.gds"
 
+# The kit's density rules beside its design rules: the least cleared area
+# on li1 and met1 to met5, over the block as drawn. The block has no metal
+# fill; the top adds fill for the die.
+[decks]
+density = true
+
 # Cost store and line buffers. The layout is made with a run-time copy of
 # the kit's LEF that gives each input pin a gate area, so that antenna
 # checks see the macro inputs. The simulation model is the project's own,

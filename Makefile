@@ -326,7 +326,7 @@ signoff-base: $(GDS) $(VIEWS)
 signoff-eco%: eco%-gds eco%-views
 	python3 tb/gate/run_reset.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/reset
 	python3 tb/gate/run_latency.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/latency
-	python3 tb/gate/run_scan.py $(BUILD)/eco$*/views/$(DESIGN).v $(BUILD)/eco$*/chains.txt
+	python3 tb/gate/run_scan.py $(BUILD)/eco$*/views/$(DESIGN).v $(BUILD)/eco$*/chains.txt --work $(BUILD)/eco$*/gate/scan
 	@for corner in slow typical fast; do \
 	  BUILD_DIR=$(BUILD)/eco$* CHECK_DB=$(BUILD)/eco$*/final.odb SPEF_DIR=$(BUILD)/eco$* CORNER=$$corner \
 	    $(OPENROAD) flow/check_clocks.tcl > $(BUILD)/eco$*/check_clocks_$$corner.log 2>&1 \

@@ -68,11 +68,15 @@ between revisions.
        east of the middle
 
 The block uses met5 only for its supply straps, and the rest of met5 over the
-block is left to the top. Note that the abstract LEF is written with each
-occupied layer bloated, so it obstructs met1 to met5 over the whole outline,
-met5 included. To route the top over the block on met5 you need an abstract
-whose met5 obstruction covers the straps alone. The flow does not write one
-yet.
+block is left to the top. The abstract LEF obstructs li1 and met1 to met4
+over the whole outline and has no met5 obstruction: on met5 it holds only the
+``VPWR`` and ``VGND`` pin shapes, which are the straps. The views stage
+proves this on each revision's routed database before it removes the met5
+obstruction that the abstract writer draws (no signal wire or via on met5,
+no met5 geometry in a cell or SRAM master, no met5 pin of another port, and
+every met5 strap shape a pin shape), and stops otherwise. The top may
+therefore route or strap on met5 between the block's straps, at the kit's
+met5 spacing from them.
 
 Clocks and resets
 -----------------
@@ -435,7 +439,8 @@ the library names, so load the views of one revision at a time.
    * - File
      - Contents
    * - ``balaton_sgm.lef``
-     - abstract with pins and obstructions
+     - abstract with pins, and obstructions on li1 and met1 to met4; met5
+       holds only the supply pins
    * - ``balaton_sgm.v``
      - netlist for simulation and timing, without fill, decap, tap and
        antenna diode cells

@@ -313,6 +313,12 @@ check-clocks: $(TREE) $(FINAL_SPEF)
 	  done; \
 	done
 
+# Three signoff runs side by side ran out of memory on a 47 GB machine (run
+# rel-1b: the kernel stopped one run's OpenROAD at 10 GB), so the runs take
+# turns. From an empty folder they did not overlap in run rel-1, since each
+# starts when its revision's final database is made.
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
+
 # Whole sign-off from a clean checkout: the base and both ECO revisions,
 # each with the scan, reset, latency, clock and floorplan scripts
 signoff: signoff-base signoff-eco1 signoff-eco2
@@ -321,7 +327,7 @@ signoff-base: $(GDS) $(VIEWS)
 	$(MAKE) gate
 	$(MAKE) check-clocks
 	CHECK_DB=$(FINAL) $(OPENROAD) flow/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml --record
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN).toml --record
 
 signoff-eco%: eco%-gds eco%-views
 	python3 tb/gate/run_reset.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/reset
@@ -334,7 +340,7 @@ signoff-eco%: eco%-gds eco%-views
 	done
 	CHECK_DB=$(BUILD)/eco$*/final.odb $(OPENROAD) flow/check_floorplan.tcl
 	$(MAKE) eco$*-except
-	signoff run signoff/$(DESIGN)_eco$*.toml --record
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN)_eco$*.toml --record
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED)

@@ -78,6 +78,39 @@ every met5 strap shape a pin shape), and stops otherwise. The top may
 therefore route or strap on met5 between the block's straps, at the kit's
 met5 spacing from them.
 
+The block has no metal fill. Its metal density over the whole die, from the
+kit's density deck in the sign-off runs of run rel-1b (base; both revisions
+within 0.1 point of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - li1
+     - met1
+     - met2
+     - met3
+     - met4
+     - met5
+   * - Density
+     - 56.0%
+     - 20.9%
+     - 10.3%
+     - 4.9%
+     - 5.7%
+     - 3.3%
+   * - Kit's upper bound
+     - 60%
+     - 60%
+     - 60%
+     - 60%
+     - 60%
+     - 76%
+
+The deck measures each layer over the whole outline only, with no window and
+no lower bound, so the top's fill and its own density checks decide the
+rest. li1, which the cells fill to 56%, leaves the least room.
+
 Clocks and resets
 -----------------
 
@@ -487,7 +520,11 @@ eco1-d (the ECO script on fix-2) and revision 2 on run eco2-a (the same
 script on eco1-d's final database). Their views and layouts are those of
 these runs. One ``make signoff`` from an empty build folder (run rel-1,
 commit 0b13b7a) rebuilt all three byte for byte and ended SIGNOFF PASS on
-each. The sign-off pending list has no row.
+each. At commit f021252, ``make signoff`` in the same folder (run rel-1b)
+rewrote the views with the abstract described under "Outline and pins"
+(the other views unchanged) and ran sign-off again, with the kit's density
+rules added: SIGNOFF PASS on each revision. The sign-off pending list has no
+row.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

@@ -865,3 +865,54 @@ with byte-identical netlists.
 
 The whole run took 6 hours 6 minutes, 08:19 to 14:25 UTC from the empty folder to the last verdict
 (``runs/signoff_rel1.txt`` holds the three sign-offs' console lines).
+
+Hand-off views and density rules (run rel-1b)
+---------------------------------------------
+
+``make -j3 signoff`` in rel-1's checkout and build folder, fast-forwarded to
+commit f021252, started at 14:41 UTC on 25 December 2026. Two changes since
+rel-1: ``flow/views.tcl`` removes the abstract's met5 obstruction once it
+has proved that met5 holds only the supply pin shapes, and the three sign-off
+configurations set ``[decks] density = true``.
+
+- The stamps, which hash each stage's inputs, redid only the views of the
+  three revisions. Against the views of fix-2, eco1-d and eco2-a, the
+  netlists, the SDC of both modes and the Liberty models of all three
+  corners are byte for byte the same, the SPEF differ only in their
+  ``*DATE`` line, and each abstract differs only by the two lines of its met5
+  obstruction. Each abstract session printed "met5 holds only the 44 supply
+  pin shapes (44 strap shapes)". The same session on a copy of fix-2's
+  database with one met5 strap added to ``VPWR`` stopped with "met5 holds 1
+  shapes other than the supply pins" and exit 1.
+- With the three ``signoff-*`` targets started at once, the ECO revisions'
+  scan flushes shared the base's work folder ``build/gate/scan_flush``; both
+  ran a half-written image (vvp syntax error) and failed, and make stopped
+  their targets. The base's flush, compiled last, passed, and was run again
+  alone (``make gate``: reset, latency and scan flush pass). Commit f021252
+  gives each revision a scan work folder of its own.
+- ``make -j2 signoff-eco1 signoff-eco2`` was then started beside the base's
+  sign-off. With three ``signoff run``s at once the machine's 47 GB ran out
+  and the kernel stopped ECO 1's OpenROAD (10.3 GB resident) inside its
+  sign-off. Commit 29c7684 makes the three runs take turns under a lock.
+  ECO 1's sign-off was started again alone (a first retry stopped at once,
+  because the ``make gate`` above, in the same folder, was rewriting a stamp).
+- Base: ``SIGNOFF PASS balaton_sgm: 29 passed; not applicable: frozen,
+  rebuilt, levels, faults, record``. ECO 2: ``SIGNOFF PASS balaton_sgm_eco2:
+  30 passed; not applicable: rebuilt, levels, faults, record``. ECO 1:
+  ``SIGNOFF PASS balaton_sgm_eco1: 30 passed; not applicable: rebuilt,
+  levels, faults, record``, 15:36 to 16:15 UTC alone. Every figure in the
+  three reports equals that of the first sign-offs of fix-2, eco1-d and
+  eco2-a but the bench's simulation time, and the figures that the runs
+  recorded and the except lists that they wrote equal the committed ones
+  (rel-1's). The inputs that the reports hash equal those of the first
+  sign-offs but the GDS, whose records differ only in the dates of the
+  library and of its 366 structures (rel-1 streamed them again).
+- Density (the kit's ``met_min_ca_density.lydrc``, whole die), metal share
+  of the base, ECO 1 and ECO 2: li1 55.97%, 55.95%, 55.95%; met1 20.89%,
+  20.93%, 20.94%; met2 10.30%, 10.34%, 10.35%; met3 4.91%, 4.98%,
+  4.99%; met4 5.66%, 5.69%, 5.69%; met5 3.26% on all three. The deck's
+  bounds are 60% on li1 to met4 and 76% on met5.
+
+``runs/signoff_rel1b.txt`` holds the three runs' checks, notes, figures and
+verdicts, written by ``runs/excerpt.py`` from their reports, since two of the
+runs printed to one console.

@@ -44,6 +44,18 @@ copies and their synthesis were made again, since the newer commit adds the
 proof patches to them, and gave byte-identical netlists. The whole run took
 6 hours 6 minutes (08:19 to 14:25 UTC).
 
+At commit f021252 the hand-off views and the sign-off configurations
+changed: the abstract LEF no longer obstructs met5 (it holds only the supply
+pins there), and sign-off runs the kit's density rules too. `make signoff`
+in rel-1's folder (run rel-1b, `runs/signoff_rel1b.txt`) redid only what
+these commits touch: the views of the three revisions, in which the
+netlists, SDC, Liberty models and SPEF (but for their date line) are byte
+for byte those of fix-2, eco1-d and eco2-a, and the three whole `signoff
+run`s, each again SIGNOFF PASS with the same figures. The databases and GDS
+are rel-1's. The three sign-offs started side by side there ran out of
+memory, and ECO 1's was run again alone (`runs/runs.rst`, "Hand-off views
+and density rules").
+
 The edge-aware penalty awaits the customer's validation: `EDGE_THRESHOLD`
 resets to 255, which disables it and gives the base's outputs bit for bit.
 Revision 2's changed invalid rule awaits the post-filter owner's approval.
@@ -54,11 +66,12 @@ Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV; the
 SRAM has only a typical view, so figures through it are estimates. Every
 figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
 --record` runs and the project's scripts on the same databases. They equal
-those of the first sign-offs of fix-2, eco1-d and eco2-a.
+those of the first sign-offs of fix-2, eco1-d and eco2-a, and those of the
+sign-offs of run rel-1b (commit f021252), which add the density figures.
 
 | Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable) | PASS, 30 passed | PASS, 30 passed |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist |
 | Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist | 47,380 after synthesis of the patched copy; ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy; ECO: 61 added, 6 removed, 8 resized |
@@ -69,7 +82,7 @@ those of the first sign-offs of fix-2, eco1-d and eco2-a.
 | Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) |
 | Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) |
 | Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes; density not checked) | clean (same) | clean (same) |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b |
 | Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% |
 | Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) |
 | Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list |
@@ -89,9 +102,10 @@ sinks and moved cells listed in each configuration's except list.
 
 Open: no sign-off check. Outside sign-off: the SRAM has no slow or fast
 view in the kit, so timing, power and IR drop through the macros are
-estimates; DRC did not check density; the edge-aware penalty awaits the
-customer's validation and revision 2's invalid rule the post-filter owner's
-approval.
+estimates; the kit's density deck measures each layer over the whole block
+only (no windows, no minimum), so the top's fill must still hold the rules
+locally; the edge-aware penalty awaits the customer's validation and
+revision 2's invalid rule the post-filter owner's approval.
 
 Found and mended in this release:
 
@@ -102,6 +116,18 @@ Found and mended in this release:
   sign-offs of eco1-d and eco2-a). The configurations now name the project's
   model from each revision's copy; with it the revisions catch them, and
   the survivors are the base's three (test plan, "Later revisions").
+- The abstract LEF obstructed met5 over the whole block, although only the
+  supply straps use it. `flow/views.tcl` now proves on each revision's
+  routed database that met5 holds nothing but the supply pin shapes (44 on
+  each revision) and then removes the met5 obstruction; on a copy of the
+  database with one extra met5 strap it stopped with an error, as it should.
+- In run rel-1b the three sign-offs started side by side. The ECO
+  revisions' scan flushes shared the base's work folder and two of them ran
+  a half-written simulation image (fixed: a work folder per revision; the
+  base's flush was run again alone and passed), and the three `signoff run`s
+  ran out of memory (the kernel stopped ECO 1's OpenROAD at 10 GB). The
+  three runs now take turns under a lock, and ECO 1's sign-off was run
+  again alone.
 - ECO 1's thread count: eco1-d ran at 6 threads, the flow's default is 8,
   and a run repeats exactly only at a fixed count. `flow/eco.mk` now pins
   6 for ECO 1 and 8 for ECO 2 (eco2-a's count).
@@ -119,8 +145,11 @@ Known weaknesses:
 - ECO chains make detours to new flip-flops far from their predecessor (up
   to 1.9 mm in ECO 1, 400 um in ECO 2), because each chain's count is fixed
   to keep chains 0 to 4 balanced.
-- The abstract LEF blocks all of met5 over the block (`write_abstract_lef
-  -bloat_occupied_layers`), although only the supply straps use it.
+- Two `make` runs in one build folder at once race on the stamps (seen in
+  rel-1b, where one stopped on a missing `synth.stamp.new`): start one make
+  per folder. `flow/kit.tcl` writes the run-time SRAM views again in every
+  OpenROAD session, so sessions started side by side rewrite files that
+  others read; no failure was seen from it.
 - `hclk` port-register skew at ss is 0.566 ns in ECO 2 against the 0.6 ns
   limit.
 - Mutant survivors: 0 and 93 are proved equivalent at the ports of the
@@ -179,6 +208,9 @@ signoff-eco2` one at a time). From an empty build folder, run rel-1
 took 2 hours 36 minutes to the base's final database (beside other runs),
 2 hours for ECO 1 at 6 threads, 48 minutes for ECO 2 at 8 and about 35
 minutes for each whole `signoff run`; with `make -j3`, a sign-off runs
-beside the next revision, and the whole `make signoff` took 6 hours 6 minutes (08:19 to 14:25 UTC). `python3 -m pytest model` tests the reference model, and
+beside the next revision, and the whole `make signoff` took 6 hours 6
+minutes (08:19 to 14:25 UTC). The three `signoff run`s take turns under a
+lock (`build/signoff.lock`), since three at once ran out of memory; start
+one make per build folder at a time. `python3 -m pytest model` tests the reference model, and
 `python3 model/gen_cases.py --check` checks that the committed cases match
 their generator.

@@ -40,9 +40,11 @@ Findings on the plan
        carried at 5, and realigned with its minimum registered at 6.
      - placed timing of the cost-store to aggregator paths in the trial
        netlist (run place-3: met, worst path inside the upper-left path);
-       sign-off ``slack`` on the routed block (run close-1): one endpoint
-       of ``s5_upper_left`` to the upper-left path's ``s6_min`` still
-       misses at ss_100C_1v60, listed in ``signoff/pending``
+       sign-off ``slack`` on the routed block: at close-1 one endpoint of
+       ``s5_upper_left`` to the upper-left path's ``s6_min`` missed at
+       ss_100C_1v60; in release run rel-1 the same path is met at
+       ss_100C_1v60 with +0.080 ns on the base and +0.063 ns, the worst
+       path of the block, on both ECO revisions
    * - R3
      - A line-buffer write one cycle after the read stores column x-1's rows
        into column x, because the read data is captured only at the end of
@@ -88,10 +90,11 @@ Findings on the plan
        ``DISPARITIES`` = 8 is the only fallback and is decided before RTL
        freeze.
      - placed timing of ``sgm_path`` alone and of the trial netlist at
-       ss_100C_1v60; sign-off ``slack`` on the routed block (run close-1):
-       the left-path loop is the worst path, -0.310 ns with 23 of 29
-       failing endpoints, listed in ``signoff/pending``. ``DISPARITIES``
-       stays 12 at RTL freeze
+       ss_100C_1v60; sign-off ``slack`` on the routed block: at close-1 the
+       left-path loop was the worst path, -0.310 ns with 23 of 29 failing
+       endpoints; in release run rel-1 it is met at ss_100C_1v60 with
+       +0.071 ns on the base (the worst path of the block) and +0.070 ns on
+       both ECO revisions. ``DISPARITIES`` stays 12 at RTL freeze
    * - R8
      - Columns of 680 um held a 683.1 um macro with no halo, and a column
        with five channels is 1,975 um, taller than the 1,955 um core.
@@ -112,7 +115,12 @@ Findings on the plan
        (``runs/congestion.png``, run grt-3): the middle channel of
        the west cost column carries 78 nets on met1 and 62 on met3 against
        100 and 81 usable tracks, 93% used on average, with no overflow;
-       sign-off ``routing`` and ``drc`` pass on close-1
+       sign-off ``routing`` and ``drc`` pass on close-1. On the 44%
+       outline the three channels across the west column were full
+       (congestion map of close-3) and 13 long nets were routed round the
+       column; the last-violation stage buffers them on their detours
+       (runs fix-1 and fix-2), and ``routing``, ``drc`` and ``electrical``
+       pass on all three revisions in release run rel-1
 
 Findings of the second reading
 ------------------------------

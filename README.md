@@ -94,7 +94,7 @@ sign-offs of run rel-1b (commit f021252), which add the density figures.
 ## Status
 
 Closed: the base, ECO 1 and ECO 2, each signed off in the one run rel-1;
-`signoff/pending` has no row. Both ECOs are scripts on the routed database
+`signoff/pending` has no row (the file was removed at 6f0e6f1). Both ECOs are scripts on the routed database
 (`flow/eco.tcl`, two rounds, then the last-violation stage and closure
 rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new

@@ -93,9 +93,10 @@ sign-offs of run rel-1b (commit f021252), which add the density figures.
 
 ## Status
 
-Closed: the base, ECO 1 and ECO 2, each signed off in the one run rel-1;
-`signoff/pending` has no row (the file was removed at 6f0e6f1). Both ECOs are scripts on the routed database
-(`flow/eco.tcl`, two rounds, then the last-violation stage and closure
+Closed: the base, ECO 1 and ECO 2, each signed off in the one run rel-1
+and again in rel-1b; `signoff/pending` has no row (the file was removed at
+6f0e6f1). Both ECOs are scripts on the routed database (`flow/eco.tcl`, two
+rounds, then the last-violation stage and closure
 rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new
 sinks and moved cells listed in each configuration's except list.

@@ -16,6 +16,15 @@ ifeq ($(strip $(RTL)),)
 RTL := rtl/sgm_pkg.sv $(filter-out rtl/sgm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
+# A derivative (VARIANT, flow/w8.mk) is synthesized from its patched copy of
+# the sources in its own build folder
+VARIANT ?=
+SOURCE := $(BUILD)/src
+ifneq ($(VARIANT),)
+RTL := $(addprefix $(SOURCE)/,$(RTL)) $(SOURCE)/design.json
+endif
+export DESIGN
+
 # CI places without timing weights, to stay within its time
 TIMING_DRIVEN ?= 1
 
@@ -121,7 +130,15 @@ $(SCRATCH)/views.stamp: flow/views.tcl $(KIT) $(SDC) $(FINAL) $(FINAL_SPEF) FORC
 # Synthesis
 $(NETLIST): $(SCRATCH)/synth.stamp
 	@mkdir -p $(BUILD)/synth
+ifeq ($(VARIANT),)
 	yosys -c flow/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+else
+	@mkdir -p $(SOURCE)/flow $(SOURCE)/signoff
+	cp flow/kit.tcl $(SOURCE)/flow/
+	cp signoff/$(DESIGN).limits.toml $(SOURCE)/signoff/
+	cd $(SOURCE) && BUILD_DIR=$(abspath $(BUILD)) yosys -c $(CURDIR)/flow/synth.tcl > $(abspath $(BUILD))/synth/synth.log 2>&1 \
+	  || { tail -20 $(abspath $(BUILD))/synth/synth.log; exit 1; }
+endif
 	@grep '^synth:' $(BUILD)/synth/synth.log
 	@cat $(BUILD)/synth/cells_by_unit.txt
 
@@ -179,6 +196,11 @@ $(GLOBAL): $(SCRATCH)/grt.stamp
 	@mkdir -p $(BUILD)/grt
 	$(OPENROAD) flow/grt.tcl > $(BUILD)/grt/grt.log 2>&1 || { tail -20 $(BUILD)/grt/grt.log; exit 1; }
 	@grep -E '^[0-9:]+ grt:' $(BUILD)/grt/grt.log
+
+# Nets that the global route takes round a detour
+.PHONY: detours
+detours: $(GLOBAL)
+	CHECK_DB=$(GLOBAL) OUT=$(BUILD)/grt/detours.txt $(OPENROAD) flow/detours.tcl | grep '^[0-9:]* detours:'
 
 # Detailed routing and fill
 $(ROUTED): $(SCRATCH)/route.stamp
@@ -313,6 +335,26 @@ check-clocks: $(TREE) $(FINAL_SPEF)
 	  done; \
 	done
 
+# Worst paths of a final database, one corner a session: setup at ss and
+# hold at ff in each mode. $(1) the database, $(2) its parasitics' prefix,
+# $(3) the folder of the reports.
+define worst_paths
+	@mkdir -p $(3)
+	@for check in func:slow:max func:fast:min shift:slow:max shift:fast:min; do \
+	  IFS=: read mode corner side <<< "$$check"; \
+	  CHECK_DB=$(1) SPEF_PREFIX=$(2) MODE=$$mode CORNER=$$corner SIDE=$$side OUT=$(3)/$${mode}_$${corner}_$$side.txt \
+	    $(OPENROAD) flow/worst_paths.tcl > $(3)/$${mode}_$${corner}_$$side.log 2>&1 \
+	    || { tail -5 $(3)/$${mode}_$${corner}_$$side.log; exit 1; }; \
+	  grep 'paths: worst' $(3)/$${mode}_$${corner}_$$side.log; \
+	done
+endef
+
+.PHONY: paths eco1-paths eco2-paths
+paths: $(FINAL) $(FINAL_SPEF)
+	$(call worst_paths,$(FINAL),$(BUILD)/fix/final,$(BUILD)/paths)
+eco%-paths: $(BUILD)/eco%/final.odb $(BUILD)/eco%/final_max.spef
+	$(call worst_paths,$(BUILD)/eco$*/final.odb,$(BUILD)/eco$*/final,$(BUILD)/eco$*/paths)
+
 # Three signoff runs side by side ran out of memory on a 47 GB machine (run
 # rel-1b: the kernel stopped one run's OpenROAD at 10 GB), so the runs take
 # turns. From an empty folder they did not overlap in run rel-1, since each
@@ -360,3 +402,6 @@ ci:
 
 # ECO revisions on the routed database
 include flow/eco.mk
+
+# Derivative of a window of 8
+include flow/w8.mk

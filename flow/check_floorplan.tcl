@@ -39,9 +39,48 @@ set core_width [expr {[microns [$core xMax]] - $core_x}]
 set core_height [expr {[microns [$core yMax]] - $core_y}]
 progress "check: $database, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
+# Figures of each design, as the floorplan document derives them: the core,
+# the macro columns (x in the core), each macro's column and orientation, the
+# narrowest channels inside a cost column and at its ends, and the least
+# count of soft channel blockages
+if {$design eq "balaton_sgm_w8"} {
+  set expected_core {3743.94 1694.56}
+  set columns {{0 800} {1671 2381} {2884 3594}}
+  set expected {
+    {u_line_buffer.u_right.u_macro 0 800 R0}
+    {u_line_buffer.u_left.u_macro 0 800 MX}
+    {u_aggregator.u_cost_store.g_bank[0].u_bank.u_macro 1671 2381 R0}
+    {u_aggregator.u_cost_store.g_bank[1].u_bank.u_macro 1671 2381 MX}
+    {u_aggregator.u_cost_store.g_bank[2].u_bank.u_macro 1671 2381 R0}
+    {u_aggregator.u_cost_store.g_bank[3].u_bank.u_macro 2884 3594 MY}
+    {u_aggregator.u_cost_store.g_bank[4].u_bank.u_macro 2884 3594 R180}
+    {u_aggregator.u_cost_store.g_bank[5].u_bank.u_macro 2884 3594 MY}
+  }
+  set bus_channel 240.0
+  set least_blockages 18
+} else {
+  set expected_core {4141.84 1933.92}
+  set columns {{0 800} {1587 2297} {3067 3777}}
+  set expected {
+    {u_line_buffer.u_right.u_macro 0 800 R0}
+    {u_line_buffer.u_left.u_macro 0 800 MX}
+    {u_aggregator.u_cost_store.g_bank[0].u_bank.u_macro 1587 2297 R0}
+    {u_aggregator.u_cost_store.g_bank[1].u_bank.u_macro 1587 2297 MX}
+    {u_aggregator.u_cost_store.g_bank[2].u_bank.u_macro 1587 2297 R0}
+    {u_aggregator.u_cost_store.g_bank[3].u_bank.u_macro 1587 2297 MX}
+    {u_aggregator.u_cost_store.g_bank[4].u_bank.u_macro 3067 3777 MY}
+    {u_aggregator.u_cost_store.g_bank[5].u_bank.u_macro 3067 3777 R180}
+    {u_aggregator.u_cost_store.g_bank[6].u_bank.u_macro 3067 3777 MY}
+    {u_aggregator.u_cost_store.g_bank[7].u_bank.u_macro 3067 3777 R180}
+  }
+  set bus_channel 0.0
+  set least_blockages 22
+}
+
 # Outline, as the floorplan derives it
-judge outline [expr {abs($core_width - 4141.84) < 0.01 && abs($core_height - 1933.92) < 0.01}] \
-  "core [format %.2f $core_width] x [format %.2f $core_height] um (4141.84 x 1933.92)"
+lassign $expected_core expected_width expected_height
+judge outline [expr {abs($core_width - $expected_width) < 0.01 && abs($core_height - $expected_height) < 0.01}] \
+  "core [format %.2f $core_width] x [format %.2f $core_height] um ($expected_width x $expected_height)"
 
 # Utilization as OpenROAD counts it: cells, taps and macros over the core,
 # with decap and fill left out. The routed block must stand at 44% within
@@ -72,18 +111,6 @@ if {$routed} {
 }
 
 # Macro regions and orientations, by instance path, in core coordinates
-set expected {
-  {u_line_buffer.u_right.u_macro 0 800 R0}
-  {u_line_buffer.u_left.u_macro 0 800 MX}
-  {u_aggregator.u_cost_store.g_bank[0].u_bank.u_macro 1587 2297 R0}
-  {u_aggregator.u_cost_store.g_bank[1].u_bank.u_macro 1587 2297 MX}
-  {u_aggregator.u_cost_store.g_bank[2].u_bank.u_macro 1587 2297 R0}
-  {u_aggregator.u_cost_store.g_bank[3].u_bank.u_macro 1587 2297 MX}
-  {u_aggregator.u_cost_store.g_bank[4].u_bank.u_macro 3067 3777 MY}
-  {u_aggregator.u_cost_store.g_bank[5].u_bank.u_macro 3067 3777 R180}
-  {u_aggregator.u_cost_store.g_bank[6].u_bank.u_macro 3067 3777 MY}
-  {u_aggregator.u_cost_store.g_bank[7].u_bank.u_macro 3067 3777 R180}
-}
 set boxes {}
 foreach inst $macros {
   set path [string map {\\ ""} [$inst getName]]
@@ -108,11 +135,13 @@ foreach entry $expected {
 }
 
 # Channels between the macros of a column: 60 um inside, 40 um at the edges,
-# and no two macros overlapping
+# and no two macros overlapping. In the derivative the widest channel of each
+# cost column carries the census-to-aggregator bus and must hold its width.
 set narrowest_inner 1e9
 set narrowest_outer 1e9
+set narrowest_bus 1e9
 set overlaps 0
-foreach column {{0 800} {1587 2297} {3067 3777}} {
+foreach column $columns {
   set stack {}
   dict for {path box} $boxes {
     if {[lindex $box 0] >= [lindex $column 0] && [lindex $box 2] <= [lindex $column 1]} {
@@ -127,12 +156,17 @@ foreach column {{0 800} {1587 2297} {3067 3777}} {
       incr overlaps
     }
   }
-  if {[llength $stack] == 4} {
+  if {$column ne [lindex $columns 0]} {
     set narrowest_outer [expr {min($narrowest_outer, [lindex $stack 0 1], $core_height - [lindex $stack end 3])}]
+    set widest 0.0
+    for {set index 1} {$index < [llength $stack]} {incr index} {
+      set widest [expr {max($widest, [lindex $stack $index 1] - [lindex $stack [expr {$index - 1}] 3])}]
+    }
+    set narrowest_bus [expr {min($narrowest_bus, $widest)}]
   }
 }
-judge channels [expr {$narrowest_inner >= 60.0 && $narrowest_outer >= 40.0 && $overlaps == 0}] \
-  "inner [format %.2f $narrowest_inner] um (60), outer [format %.2f $narrowest_outer] um (40), overlaps $overlaps"
+judge channels [expr {$narrowest_inner >= 60.0 && $narrowest_outer >= 40.0 && $narrowest_bus >= $bus_channel && $overlaps == 0}] \
+  "inner [format %.2f $narrowest_inner] um (60), outer [format %.2f $narrowest_outer] um (40), bus [format %.2f $narrowest_bus] um ($bus_channel), overlaps $overlaps"
 
 # Halos: no row and no cell within 13 um of a macro
 set intruders 0
@@ -179,8 +213,8 @@ foreach blockage $blockages {
   }
 }
 set covered [expr {$blocked_area > 0 ? 100.0 * $stray_area / $blocked_area : 100.0}]
-judge keep_outs [expr {[llength $blockages] >= 22 && $covered <= 2.0}] \
-  "[llength $blockages] soft channel blockages (22), $strays logic cells covering [format %.2f $covered]% of them (2 at most)"
+judge keep_outs [expr {[llength $blockages] >= $least_blockages && $covered <= 2.0}] \
+  "[llength $blockages] soft channel blockages ($least_blockages), $strays logic cells covering [format %.2f $covered]% of them (2 at most)"
 
 # Taps: rows shorter than 14 um get none, so there must be no such row
 set short_rows 0

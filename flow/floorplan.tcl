@@ -14,13 +14,37 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline. The core height is set by a column of four 416.54 um macros at a
-# pitch of 176 rows (478.72 um, so inner channels of 62.18 um, at least 60)
-# between outer channels of at least 40 um: 3 x 478.72 + 416.54 + 2 x 40 =
-# 1932.7 um, which rounds up to 711 rows. The width was fixed at RTL freeze
-# from the routed area at 44% utilization (cells, taps and macros, 3.524 mm2,
-# over 0.44 is 8.010 mm2) over that height, on the site grid: 9004 sites.
-set core_size {4141.84 1933.92}
+# Outline and regions from west to east, as x in the core, derived in the
+# floorplan document. The base's core height is set by a column of four
+# 416.54 um macros at a pitch of 176 rows (478.72 um, so inner channels of
+# 62.18 um, at least 60) between outer channels of at least 40 um, and its
+# width at RTL freeze from the routed area at 44% utilization (3.524 mm2 over
+# 0.44 is 8.010 mm2), on the site grid: 9004 sites. The width added at freeze
+# went to the two logic regions in proportion to their routed cell area.
+# The derivative's columns hold three macros, and the write channel between
+# banks 1 and 2, which the census-to-aggregator bus crosses, is widened from
+# 62.18 um to 301.54 um (88 rows more), so that every macro stays on the
+# grid of the met5 straps.
+if {$design eq "balaton_sgm_w8"} {
+  set core_size {3743.94 1694.56}
+  set west_end 800.0
+  set west_column 1671.0
+  set aggregator_start [expr {$west_column + 710.0}]
+  set east_column [expr {$aggregator_start + 503.0}]
+  set bank_rows {15 191 455}
+  set line_buffer_rows {191 367}
+} else {
+  set core_size {4141.84 1933.92}
+  set west_end 800.0
+  set west_column 1587.0
+  set aggregator_start [expr {$west_column + 710.0}]
+  set east_column [expr {$aggregator_start + 770.0}]
+  set bank_rows {15 191 367 543}
+  set line_buffer_rows {191 367}
+}
+set aggregator_end $east_column
+set column_width [expr {$aggregator_start - $west_column}]
+set banks [llength $bank_rows]
 
 lassign $core_size core_width core_height
 set core_x [expr {22 * $site_width}]
@@ -30,23 +54,13 @@ initialize_floorplan -site $site \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
-# Regions from west to east, as x in the core. The width added at freeze
-# went to the two logic regions in proportion to their routed cell area: the
-# census and cost region 107 um and the aggregator region 80 um.
-set west_end 800.0
-set west_column 1587.0
-set aggregator_start [expr {$west_column + 710.0}]
-set east_column [expr {$aggregator_start + 770.0}]
-set aggregator_end $east_column
-set column_width [expr {$aggregator_start - $west_column}]
-
 # Macro instances by unit; the cost banks run from south to north
 set line_buffer_macros {u_line_buffer.u_right.u_macro u_line_buffer.u_left.u_macro}
 set west_bank_macros {}
 set east_bank_macros {}
-for {set bank 0} {$bank < 4} {incr bank} {
+for {set bank 0} {$bank < $banks} {incr bank} {
   lappend west_bank_macros "u_aggregator.u_cost_store.g_bank\[$bank\].u_bank.u_macro"
-  lappend east_bank_macros "u_aggregator.u_cost_store.g_bank\[[expr {$bank + 4}]\].u_bank.u_macro"
+  lappend east_bank_macros "u_aggregator.u_cost_store.g_bank\[[expr {$bank + $banks}]\].u_bank.u_macro"
 }
 
 # Find a macro by its instance path, whatever escaping the netlist gave it
@@ -64,17 +78,21 @@ set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
 set halo [expr {($column_width - $macro_width) / 2}]
 
-# Stack the macros at a whole number of rows, so that every macro starts on
-# a row and sees the same met5 straps
-set pitch_rows [expr {int(ceil(($macro_height + 60.0) / $row_height))}]
-set macro_pitch [expr {$pitch_rows * $row_height}]
-set first_row [expr {int(ceil(40.0 / $row_height))}]
-set column_bottom [expr {$first_row * $row_height}]
-set top_channel [expr {$core_height - $column_bottom - 3 * $macro_pitch - $macro_height}]
-if {$top_channel < 40.0} {
-  error "floorplan: north channel of $top_channel um is under 40 um"
+# Every macro starts on a row, so that all see the same met5 straps. The
+# channels inside a column must be at least 60 um and those at the core's
+# edges at least 40 um.
+set channels {}
+set previous_top 0.0
+foreach row $bank_rows {
+  set y [expr {$row * $row_height}]
+  lappend channels [expr {$y - $previous_top}]
+  set previous_top [expr {$y + $macro_height}]
 }
-progress "floorplan: macro pitch [format %.2f $macro_pitch] um, channels [format %.2f [expr {$macro_pitch - $macro_height}]] um inside, [format %.2f $column_bottom] and [format %.2f $top_channel] um outside"
+set top_channel [expr {$core_height - $previous_top}]
+if {[lindex $channels 0] < 40.0 || $top_channel < 40.0 || [tcl::mathfunc::min {*}[lrange $channels 1 end]] < 60.0} {
+  error "floorplan: channels [lmap gap $channels {format %.2f $gap}] and [format %.2f $top_channel] um are too narrow"
+}
+progress "floorplan: channels [join [lmap gap [concat $channels $top_channel] {format %.2f $gap}] {, }] um from south to north"
 
 # Place a macro with its lower left corner on the site and row grid
 proc place_on_grid {path x y orientation} {
@@ -88,20 +106,20 @@ proc place_on_grid {path x y orientation} {
 # east edge) must face the aggregator, so the west column stands upright and
 # the east column is mirrored. Macros alternate so that each pair shares a
 # read channel, and the write channels lie between pairs and at the edges.
-set orientations {R0 MX R0 MX}
-foreach path $west_bank_macros orientation $orientations row {0 1 2 3} {
-  place_on_grid $path [expr {$west_column + $halo}] [expr {$column_bottom + $row * $macro_pitch}] $orientation
+set orientations [lrange {R0 MX R0 MX} 0 [expr {$banks - 1}]]
+foreach path $west_bank_macros orientation $orientations row $bank_rows {
+  place_on_grid $path [expr {$west_column + $halo}] [expr {$row * $row_height}] $orientation
 }
-set orientations {MY R180 MY R180}
-foreach path $east_bank_macros orientation $orientations row {0 1 2 3} {
-  place_on_grid $path [expr {$east_column + $halo}] [expr {$column_bottom + $row * $macro_pitch}] $orientation
+set orientations [lrange {MY R180 MY R180} 0 [expr {$banks - 1}]]
+foreach path $east_bank_macros orientation $orientations row $bank_rows {
+  place_on_grid $path [expr {$east_column + $halo}] [expr {$row * $row_height}] $orientation
 }
 
-# Place the line buffers at mid height against the east end of the west
-# region, level with banks 1 and 2. Their read ports face the shared channel
-# between them and their read addresses face the census.
-foreach path $line_buffer_macros orientation {R0 MX} row {1 2} {
-  place_on_grid $path [expr {$west_end - $halo - $macro_width}] [expr {$column_bottom + $row * $macro_pitch}] $orientation
+# Place the line buffers against the east end of the west region, with their
+# shared read channel at the height where the census meets the bus. Their
+# read ports face that channel and their read addresses face the census.
+foreach path $line_buffer_macros orientation {R0 MX} row $line_buffer_rows {
+  place_on_grid $path [expr {$west_end - $halo - $macro_width}] [expr {$row * $row_height}] $orientation
 }
 
 # Halos are kept free of rows, and taps go every 14 um in the rows left
@@ -164,13 +182,13 @@ foreach column [list $west_bank_macros $east_bank_macros $line_buffer_macros] {
     set write [pin_span $path din0*]
     set write [list [tcl::mathfunc::min {*}$write {*}[pin_span $path wmask0*]] [tcl::mathfunc::max {*}$write {*}[pin_span $path wmask0*]]]
     set upright [expr {[[find_macro $path] getOrient] in {R0 MY}}]
-    if {$index == 0 && [llength $column] == 4} {
+    if {$index == 0 && $column ne $line_buffer_macros} {
       block_channel $span $core_bottom [expr {$y0 - $halo}] $write
     }
     if {$index + 1 < [llength $column]} {
       lassign [lindex $boxes [expr {$index + 1}]] - next_y0
       block_channel $span [expr {$y1 + $halo}] [expr {$next_y0 - $halo}] [expr {$upright ? $read : $write}]
-    } elseif {[llength $column] == 4} {
+    } elseif {$column ne $line_buffer_macros} {
       block_channel $span [expr {$y1 + $halo}] $core_top $write
     }
   }

@@ -8,7 +8,7 @@ import time
 
 import klayout.db as db
 
-design = "balaton_sgm"
+design = os.environ.get("DESIGN", "balaton_sgm")
 build_dir = os.environ.get("BUILD_DIR", "build")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
 kit_dir = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref")

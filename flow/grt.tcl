@@ -238,7 +238,7 @@ dict for {x macros} $columns {
   lassign [lindex $boxes 0] x0 - x1
   foreach {y0 y1} $edges {
     # Skip the open rows above and below the line-buffer pair
-    if {$y1 - $y0 > 100 * $dbu} continue
+    if {($y0 == [$core yMin] || $y1 == [$core yMax]) && $y1 - $y0 > 100 * $dbu} continue
     lappend channels [list $x0 $x1 $y0 $y1]
   }
 }

@@ -1,6 +1,6 @@
 # Kit views and run settings
 
-set design balaton_sgm
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "balaton_sgm"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set scratch_dir $build_dir/flow
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

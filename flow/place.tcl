@@ -99,6 +99,12 @@ foreach macro [$block getInsts] {
   }
 }
 progress "place: $pulled read captures pulled to their macro pins"
+
+# Add the derivative's spare cells where global placement put the units
+# that they serve
+if {$design eq "balaton_sgm_w8"} {
+  source flow/spares.tcl
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then legalize. The SDC holds scan_en

@@ -7,7 +7,8 @@ import sys
 import threading
 import time
 
-TOP = "balaton_sgm"
+TOP = os.environ.get("DESIGN", "balaton_sgm")
+MACROS = {"balaton_sgm": 10, "balaton_sgm_w8": 8}
 SRAM_CELL = "sky130_sram_2kbyte_1rw1r_32x512_8"
 BENCH_DIR = os.path.dirname(os.path.abspath(__file__))
 
@@ -183,8 +184,10 @@ def build(check, bench, netlist_path, work):
     style = "bit-blasted" if netlist["blasted"] else "bus"
     progress(check, f"netlist {netlist_path}: {netlist['cells']} cells, "
                     f"{len(netlist['srams'])} SRAM macros, {style} ports")
-    if len(netlist["srams"]) != 10:
-        raise GateError(f"{netlist_path} holds {len(netlist['srams'])} SRAM macros, expected 10")
+    if TOP not in MACROS:
+        raise GateError(f"no macro count for the design {TOP}")
+    if len(netlist["srams"]) != MACROS[TOP]:
+        raise GateError(f"{netlist_path} holds {len(netlist['srams'])} SRAM macros, expected {MACROS[TOP]}")
 
     wrapper = os.path.join(work, "gate_top.v")
     write_wrapper(wrapper, netlist)

@@ -908,3 +908,205 @@ that removes it survives the bench.
    * - ``window_top``, a new frame
      - winners at disparity 127 in windows at base 116 are edge winners
      - set
+
+Derivative: window of 8
+-----------------------
+
+The derivative ``balaton_sgm_w8`` searches a window of ``DISPARITIES`` = 8
+disparities, with six cost macros in place of eight. It carries the function
+of revision 2, the edge-aware penalty and the window-edge rejection, in its
+RTL rather than as an ECO on a layout. Ports, stream formats, port timing,
+clocks, modes, resets, scan, the throughput of one pixel per clock and the
+latency LAT = 11 are those of revision 2, and every rule of this document
+holds for the derivative unless this section gives another. The top module,
+the design and the layout cell are named ``balaton_sgm_w8``, so that the
+derivative can stand beside the base in one library.
+
+The sources are those of the release with both ECO patch sets applied and
+then the patches in ``derivative/w8`` in name order (``make w8-src``). The
+RTL differs from revision 2 in three places: ``DISPARITIES`` is 8 in
+``sgm_pkg``, the predictor places the window by the rule below, and the top
+module is renamed. Every size and limit that depends on the window follows
+from ``DISPARITIES``.
+
+Window placement
+~~~~~~~~~~~~~~~~
+
+A prediction p (0 to 255) gives the window base
+
+    b = min(max(4 * floor((p + 2) / 4) - 4, 0), 120)
+
+and the window holds the disparities b to b + 7. BMAX is 128 - 8 = 120, and
+the base is kept as b / 4 (0 to 30). For 2 <= p <= 125 the prediction lands
+at position ((p + 2) mod 4) + 2 of its window, that is 2 to 5. The base's
+formula would put it at 4 to 7, where a correct winner at the window's upper
+end would be rejected by the window-edge rule. The predictor reads
+``s_pred_tdata[7:1]``, and bit 0 never changes the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prediction p
+     - Base b
+     - Position of p
+   * - 0, 1
+     - 0
+     - 0, 1
+   * - 2 to 5
+     - 0
+     - 2 to 5
+   * - 6
+     - 4
+     - 2
+   * - 43
+     - 40
+     - 3
+   * - 122 to 125
+     - 120
+     - 2 to 5
+   * - 126, 127
+     - 120
+     - 6, 7
+   * - 128 to 255
+     - 120
+     - outside the window
+
+A neighbor's offset (b' - b) / 4 lies within -1 to 1 where the two windows
+overlap, which they then do in 4 or 8 positions. Bases that differ by 8 or
+more share no position, and the offset is saturated at +-2 (``SHIFT_NONE``),
+so that every position takes the term m + P2.
+
+Census, costs and winner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The census register keeps the right codes of the last 128 columns, as in the
+base, and 8 taps give the costs of positions 0 to 7 at disparities b to
+b + 7. The recursion, the penalty clamps, the start-afresh rules and the sums
+are those of the base over 8 positions, and the edge-aware penalty is that of
+revision 1: P2 is halved at a pixel with x >= 3 whose left-image step exceeds
+``EDGE_THRESHOLD``, and the reset value 255 disables it. The winner i* lies
+within 0 to 7 and the disparity b + i* within 0 to 127, and S2 is taken over
+the positions at least 2 away from i*. An edge winner has i* = 0 or i* = 7,
+whatever the base. It is output invalid and sets ``WINDOW_EDGE`` by the rules
+of revision 2.
+
+Cost store
+~~~~~~~~~~
+
+The cost store holds 3 x 8 x 7 = 168 bits a column in six macros of 32 bits
+(``STORE_MACROS``), 192 bits in all. The write word at column x holds the
+cost of position i of path k in bits [56k + 7i + 6 : 56k + 7i], with k = 0
+for the upper-left path, 1 for the up path and 2 for the upper-right path.
+Bits [191:168] are written as 0 and their read data is not used. Bit n of the
+word is bit n mod 32 of macro floor(n / 32), which is
+``u_aggregator.u_cost_store.g_bank[floor(n / 32)].u_bank``. Read and write
+timing are those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Word bits
+     - Contents, as path position [cost bits] at macro bits
+   * - 0
+     - [31:0]
+     - UL 0 to 3 at [27:0], UL 4 [3:0] at [31:28]
+   * - 1
+     - [63:32]
+     - UL 4 [6:4] at [2:0], UL 5 to 7 at [23:3], U 0 at [30:24], U 1 [0] at
+       [31]
+   * - 2
+     - [95:64]
+     - U 1 [6:1] at [5:0], U 2 to 4 at [26:6], U 5 [4:0] at [31:27]
+   * - 3
+     - [127:96]
+     - U 5 [6:5] at [1:0], U 6 and 7 at [15:2], UR 0 and 1 at [29:16], UR 2
+       [1:0] at [31:30]
+   * - 4
+     - [159:128]
+     - UR 2 [6:2] at [4:0], UR 3 to 5 at [25:5], UR 6 [5:0] at [31:26]
+   * - 5
+     - [191:160]
+     - UR 6 [6] at [0], UR 7 at [7:1], unused [31:8]
+
+With the two line buffers the block has eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+
+Registers
+~~~~~~~~~
+
+The register map is that of revision 2. Only the window width in ``ID``
+differs. No reset value depends on the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - 0x000
+     - ``ID``
+     - [31:8] 0x53474D, [7:0] window width
+     - read
+     - 0x53474D08
+   * - 0x004
+     - ``PENALTY``
+     - [6:0] ``P1``, [14:8] ``P2``
+     - read, write
+     - ``P1`` 8, ``P2`` 32
+   * - 0x008
+     - ``UNIQUENESS``
+     - [7:0] ``U``
+     - read, write
+     - 4
+   * - 0x00C
+     - ``STATUS``
+     - [0] ``LINE_ERROR``, [1] ``PRED_UNDERRUN``, [2] ``PRED_ERROR``, [3]
+       ``WINDOW_EDGE``
+     - read, write 1 to clear
+     - 0
+   * - 0x010
+     - ``EDGE_THRESHOLD``
+     - [7:0] ``T``
+     - read, write
+     - 255
+
+Size
+~~~~
+
+Synthesis of the derivative's sources with ``flow/synth.tcl`` gives 34,026
+cells (33,364 without buffers and ties), against 47,395 for revision 2's
+sources with the same script and tools. The units whose logic grows with the
+window shrink by 21% (census register, which keeps its 128 codes of 24 bits)
+to 48% (winner). The predictor grows by 30 cells for its rounding, and the
+register block and the front end do not depend on the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Revision 2 cells
+     - Derivative cells
+   * - ``u_code_shift``
+     - 12,230
+     - 9,642
+   * - ``u_cost``
+     - 1,746
+     - 1,118
+   * - ``u_aggregator``, paths
+     - 5,963 (left), 3 x 4,886 (upper)
+     - 3,549 (left), 3 x 3,239 (upper)
+   * - ``u_aggregator``, winner
+     - 5,189
+     - 2,720
+   * - ``u_aggregator``, cost store
+     - 1,097
+     - 775
+   * - ``u_window_predictor``
+     - 4,262
+     - 4,292
+   * - total, before flattening
+     - 47,303
+     - 33,944

@@ -916,3 +916,40 @@ configurations set ``[decks] density = true``.
 ``runs/signoff_rel1b.txt`` holds the three runs' checks, notes, figures and
 verdicts, written by ``runs/excerpt.py`` from their reports, since two of the
 runs printed to one console.
+
+Release check of 1.0 (run rel-1c)
+---------------------------------
+
+Release 1.0 was checked as a new user would build it: one uninterrupted
+``make -j3 signoff`` in a fresh clone of commit 1d8e2bf with an empty build
+folder, 6 hours 56 minutes from the empty folder to the last verdict. The
+figures below are those that the run's report in issue 17 of the project's
+tracker gives; its build folder and logs were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Own scripts
+   * - ``balaton_sgm``
+     - SIGNOFF PASS, 29 passed
+     - +0.071
+     - +0.101
+     - reset, latency and scan flush pass
+   * - ``balaton_sgm_eco1``
+     - SIGNOFF PASS, 30 passed
+     - +0.063
+     - +0.101
+     - reset, latency and scan flush pass
+   * - ``balaton_sgm_eco2``
+     - SIGNOFF PASS, 30 passed
+     - +0.063
+     - +0.097
+     - reset, latency and scan flush pass
+
+The run left the checkout clean: it wrote ``runs/signoff.csv`` and the
+except lists of both revisions again, unchanged. These are the figures of
+rel-1 and rel-1b, so the release repeats from its committed files.

@@ -74,7 +74,7 @@ sign-offs of run rel-1b (commit f021252), which add the density figures.
 | Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist |
-| Cells | about 36,000 | 47,681 after synthesis (46,529 logic); 59,929 in the views' netlist | 47,380 after synthesis of the patched copy; ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy; ECO: 61 added, 6 removed, 8 resized |
+| Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized |
 | Cells moved | at most 200 a revision | - | 19 | 3 |
 | Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns |
 | Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns |

@@ -343,3 +343,180 @@ synchronizer its fourth bit. On the patched copies of both revisions all six
 runs ended as expected (cover reached, unchanged copy and both mutants
 proved equal at 4 edges, both mutants failing at 0 edges) in ``make
 formal`` at commit dc94589, which adds the patches.
+
+Derivative of a window of 8
+---------------------------
+
+The derivative ``balaton_sgm_w8`` is checked by the same testbench. Its build
+(``make w8-src``) copies the sources, applies the patches of both revisions
+and then ``derivative/w8/*.patch`` in name order, and writes the copy's cases
+with ``python3 model/gen_cases.py --window 8``. The testbench's own patch,
+``derivative/w8/tb.patch``, only changes the module of the instance ``dut``
+to ``balaton_sgm_w8``. Every run of the base therefore checks the derivative
+with the checks of revision 2, on the base's scenes written again at a
+window of 8, and the run ``test=places`` checks the derivative's own cases.
+Sign-off accepts at most twelve runs, so the derivative's list carries
+``test=places`` in place of the second seed of ``test=both_resets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks on the derivative
+   * - ``test=workload`` to ``test=registers``
+     - as on the base, less ``test=both_resets`` with seed 2, with the
+       window-edge checks of revision 2 in ``test=w1c`` and the edge-aware
+       penalty in ``test=limits``
+   * - ``test=places``
+     - the stripes of the table below, back to back, each on its own case's
+       configuration, then a ``STATUS`` read
+
+Window width
+~~~~~~~~~~~~
+
+The testbench takes its width ``WINDOW`` from ``sgm_pkg::DISPARITIES`` of the
+sources that it is compiled with, so one file checks the base at 12 and the
+derivative at 8. The highest window base, the window base of a prediction,
+the check of an invalid block row (base 0, winner below ``WINDOW``), the
+window ends of revision 2 (0 and ``WINDOW`` - 1) and the expected ``ID``
+value, whose low byte is the width, all follow from it.
+
+The model takes the width as the argument ``disparities`` of every function
+that depends on it. The default is ``DISPARITIES``, which is 12 unless the
+environment variable ``SGM_WINDOW`` gives another width. ``gen_cases.py
+--window 8`` sets that variable and reloads the model, because the code that
+the revisions' patches add to the generator calls the model without a width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Window base b of a prediction p
+     - Place of p in the window
+   * - 12
+     - clamp(4 floor(p / 4) - 4, 0, 116)
+     - 4 to 7, for p from 4 to 119
+   * - 8
+     - clamp(4 floor((p + 2) / 4) - 4, 0, 120)
+     - 2 to 5, for p from 2 to 122
+
+Outside these ranges the clamp moves the place. The base's rule would put a
+prediction at places 4 to 7 of a window of 8, on its upper end, where
+revision 2 rejects the winner.
+
+Cases of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each scene is random texture with noise of +-2, as for the base's cases.
+The figures count the output pixels whose whole window lies right of the
+stripe's left edge (x - b >= 9), in configuration 1. Pixels further left
+have positions whose right-image column lies outside the stripe, and they
+can win at position 0, as the first pixel of every line does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - X x Y
+     - Scene and predictions
+     - Model's result
+   * - ``place_0``
+     - 96 x 12
+     - plane at 44, predicted 44 (p mod 4 = 0)
+     - base 40, all 360 pixels win at position 4
+   * - ``place_1``
+     - 96 x 12
+     - plane at 21, predicted 21 (p mod 4 = 1)
+     - base 16, all 552 pixels win at position 5
+   * - ``place_2``
+     - 96 x 12
+     - plane at 66, predicted 66 (p mod 4 = 2)
+     - base 64, all 168 pixels win at position 2
+   * - ``place_3``
+     - 96 x 12
+     - plane at 43, predicted 43 (p mod 4 = 3)
+     - base 40, all 360 pixels win at position 3 (the base's rule gives base
+       36 and position 7)
+   * - ``ends``
+     - 48 x 24
+     - planes at 12, 19 and 16 in block rows 0, 1 and 2, predicted 14, 15
+       and 16
+     - base 12 in every row; 150 of 150 pixels of row 0 win at position 0
+       and 116 of 125 of row 1 at position 7, all invalid, and 75 of 75 of
+       row 2 inside the window
+   * - ``extremes``
+     - 144 x 16
+     - plane at 127 in block row 0, predicted 127, 126, 200, 255 and 125,
+       and plane at 3 in block row 1, predicted 0, 1 and 2
+     - base 120, 78 winners at 127 (position 7, invalid), and base 0, 798
+       winners at 3
+   * - ``span``
+     - 512 x 12
+     - plane slanted along x, disparity 32 to 127
+     - bases 28 to 120
+   * - ``narrow``
+     - 16 x 12
+     - the base's case at a window of 8
+     -
+
+``test=places`` sends the four planes, ``ends``, ``extremes``, then
+``span``, ``narrow`` and ``span`` again, so that the widest stripe follows
+the narrowest. The row-1 counts of ``ends`` leave out the first three rows of
+the block row, which still follow the plane above through the upper paths.
+
+The generator checks each case and fails if it does not give what the table
+says: no plane pixel at a window end and at least 90% at the plane's
+position, at least 90% of each row of ``ends`` where it should be, and
+winners at 127 and 3 with predictions of 0 and 127 in ``extremes``. The
+testbench repeats these checks on the words that it loads, before it sends a
+stripe, and then checks every output beat and the ``STATUS`` read, whose bit
+3 follows the bench's window-edge model.
+
+Results
+~~~~~~~
+
+These runs used sign-off configurations whose paths lead into a build folder
+of copies made by ``make eco1-src eco2-src w8-src``, with the derivative's
+list as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Check
+     - Result
+   * - base
+     - ``python3 model/gen_cases.py --check``
+     - 12 files up to date, PASS
+   * - base
+     - design, bench
+     - 12 of 12 runs pass; each run's log equals the one before the change
+       but for the simulator's wall-clock figures
+   * - revision 1, revision 2
+     - design, bench
+     - 12 of 12 runs pass on each copy, whose ``gen_cases.py --check`` also
+       passes
+   * - derivative
+     - design, bench
+     - 12 of 12 runs pass, 5.8 s of simulation in all
+   * - derivative
+     - coverage
+     - 100% of lines, 98.8% of branches
+   * - derivative
+     - mutants
+     - 29 of 30 over all modules, 18 of 20 in control logic
+
+The survivors are mutant 1, the first stage of the status synchronizer
+without reset, 93, ``taken_ack`` without reset, and 100, the cost store's
+write-back stuck at 1. They are the base's survivors 0, 93 and 100, for
+which the sections above give the reasons. Their proofs were run on the base
+and the revisions, not on the derivative's copy. Two branches are not
+reached: the ``test_mode`` arm of ``sgm_reset_sync``, since every run holds
+``test_mode`` at 0, and the line-length error arm of the column count in
+``sgm_stream_in``.
+
+In a first run of the derivative's mutants, mutant 30 (``m_dsp_tuser``
+without reset) survived, because the bench checked ``m_dsp_tlast`` and
+``m_dsp_tuser`` only on output beats. The bench now checks that both stay 0
+from a pixel reset to the next output beat, and ``test=registers`` catches
+the mutant from its random start value.

@@ -29,7 +29,9 @@ $(filter-out $(SOURCE)/design.json,$(RTL)): $(SOURCE)/design.json ;
 
 # Copy the sources, apply the patches in name order and write the cases of
 # a window of 8 with the copy's own generator. Sign-off gets a design.json
-# whose paths lead into the copy and whose bench runs read its cases.
+# whose paths lead into the copy and whose bench runs read its cases. Sign-off
+# takes at most 12 bench runs, so the derivative's window-placement run takes
+# the place of the second seed of both_resets.
 $(SOURCE)/design.json: $(SCRATCH)/source.stamp
 	rm -rf $(SOURCE)
 	mkdir -p $(SOURCE)
@@ -39,8 +41,9 @@ $(SOURCE)/design.json: $(SCRATCH)/source.stamp
 	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(SOURCE) < $$patch || exit 1; \
 	done
 	cd $(SOURCE) && python3 model/gen_cases.py --window 8
-	sed -E -e 's#^  "top": "balaton_sgm",#  "top": "$(DESIGN)",#' -e 's#"(rtl|tb|tests|model)/#"$(SOURCE)/\1/#g' \
+	sed -E -e 's#^  "top": "balaton_sgm",#  "top": "$(DESIGN)",#' -e 's#"(rtl|tb|tests|model)/#"$(SOURCE)/\1/#g' -e 's#"\+test=both_resets \+seed=2"#"+test=places"#' \
 	  -e 's#"\+test=#"+cases=$(SOURCE)/tests/cases +test=#' $(SOURCE)/design.json > $(BUILD)/design.json
 	grep -q '"top": "$(DESIGN)"' $(BUILD)/design.json
+	grep -q '+test=places"' $(BUILD)/design.json
 
 endif

@@ -2,6 +2,7 @@
 # Balaton-SGM test case generator
 
 import argparse
+import importlib
 import os
 import sys
 import tempfile
@@ -332,15 +333,161 @@ def case_words(case, events):
 def prediction_events(case, events):
     for row in case["predictions"]:
         for value in row:
-            unclamped = 4 * (value // 4) - 4
+            unclamped = model.window_start(value)
             events["prediction_low"] += unclamped < 0
             events["prediction_high"] += unclamped > model.base_max()
             events["prediction_over_127"] += value > 127
 
 
+# cases of a window of 8
+
+def band_case(seed, width, height, bands, predictions=None, noise=2):
+    """Textured plane shifted by a whole disparity in each block row, bands[k] in block row k."""
+    prng = Prng(seed)
+    background = Surface(prng, width, height)
+    scene = Scene(width, height, background, lambda x, y: 16 * bands[(y // 8) % len(bands)])
+    left, right = scene.images(prng, noise)
+    if predictions is None:
+        predictions = scene.predictions()
+    else:
+        predictions = [[predictions[k]] * ((width + 7) // 8) for k in range((height + 7) // 8)]
+    return dict(width=width, height=height, left=left, right=right, frame=1,
+                predictions=predictions, late_rows=set(), bands=bands)
+
+
+def winner_positions(case, beats):
+    """Window position of each output pixel whose whole window lies right of the stripe's edge."""
+    disparities = model.DISPARITIES
+    bases = model.block_bases(case["predictions"], case["width"], case["height"], case["late_rows"])
+    positions = {}
+    index = 0
+    for y in range(2, case["height"] - 2):
+        for x in range(2, case["width"] - 2):
+            base = bases[y // 8][x // 8]
+            if x - (base + disparities - 1) >= 2:
+                positions[x, y] = (beats[index].tdata & 0x7F) - base
+            index += 1
+    return positions
+
+
+def case_beats(case):
+    p1, p2 = model.penalty_write(case["config"][0])
+    return model.run_stripe(case["width"], case["height"], case["left"], case["right"], case["predictions"],
+                            case["late_rows"], p1, p2, model.uniqueness_write(case["config"][1]), case["frame"])
+
+
+def check_place(case):
+    # A plane predicted exactly must never win at a window end
+    disparity = case["bands"][0]
+    place = disparity - model.window_base(disparity)
+    positions = winner_positions(case, case_beats(case))
+    ends = [pixel for pixel, i in positions.items() if i in (0, model.DISPARITIES - 1)]
+    exact = sum(i == place for i in positions.values())
+    print("  disparity %d at position %d: %d pixels with the whole window in the stripe, %d at a window end, %d at the plane"
+          % (disparity, place, len(positions), len(ends), exact))
+    if ends or exact < len(positions) * 9 // 10:
+        raise ValueError("the plane wins at a window end or is not found")
+
+
+def check_ends(case):
+    # Band 0 wins at position 0, band 1 at the last position and band 2 inside
+    # the window. The first rows of a band still follow the band above.
+    positions = winner_positions(case, case_beats(case))
+    last = model.DISPARITIES - 1
+    rules = [("at position 0", lambda i: i == 0), ("at position %d" % last, lambda i: i == last),
+             ("inside the window", lambda i: 0 < i < last)]
+    for band, (text, rule) in enumerate(rules):
+        found = [i for (x, y), i in positions.items() if y // 8 == band and (band == 0 or y % 8 >= 3)]
+        hits = sum(rule(i) for i in found)
+        print("  band %d: %d of %d pixels %s" % (band, hits, len(found), text))
+        if not found or hits < len(found) * 9 // 10:
+            raise ValueError("band %d does not win where the case needs" % band)
+
+
+def check_extremes(case):
+    # Disparity 127 at the top base and disparity 3 through a prediction of 0 to 2
+    positions = winner_positions(case, case_beats(case))
+    top = sum(i == model.DISPARITIES - 1 for (x, y), i in positions.items() if y // 8 == 0)
+    low = sum(i == 3 for (x, y), i in positions.items() if y // 8 == 1)
+    print("  %d winners at disparity 127, %d at disparity 3" % (top, low))
+    values = {value for row in case["predictions"] for value in row}
+    if top == 0 or low == 0 or not {0, 127} <= values:
+        raise ValueError("no winner at disparity 127 or 3, or predictions 0 and 127 missing")
+
+
+def place_case(seed, disparity):
+    case = band_case(seed, 96, 12, [disparity])
+    case["config"] = (penalty_word(8, 40), 4)
+    case["check"] = check_place
+    return case
+
+
+# one plane for each value of p mod 4, predicted exactly
+def case_place_0():
+    return place_case(1310, 44)
+
+
+def case_place_1():
+    return place_case(1311, 21)
+
+
+def case_place_2():
+    return place_case(1312, 66)
+
+
+def case_place_3():
+    return place_case(1313, 43)
+
+
+def case_ends():
+    # true 12 and 19 through the window 12 to 19, then 16 inside it
+    case = band_case(1302, 48, 24, [12, 19, 16], predictions=[14, 15, 16])
+    case["config"] = (penalty_word(6, 36), 2)
+    case["check"] = check_ends
+    return case
+
+
+def case_extremes():
+    width, height = 144, 16
+    case = band_case(1303, width, height, [127, 3])
+    top = [127, 126, 200, 255, 125, 127]
+    low = [0, 1, 2, 0]
+    case["predictions"] = [[top[i % len(top)] for i in range(width // 8)], [low[i % len(low)] for i in range(width // 8)]]
+    case["config"] = (penalty_word(6, 40), 3)
+    case["check"] = check_extremes
+    return case
+
+
+def case_span():
+    # widest stripe, with a slope that takes the window base from 28 to 120
+    width, height = 512, 12
+    prng = Prng(1304)
+    background = Surface(prng, width, height)
+    scene = Scene(width, height, background, lambda x, y: 512 + 3 * x)
+    left, right = scene.images(prng, 2)
+    return dict(width=width, height=height, left=left, right=right, frame=0,
+                predictions=scene.predictions(), late_rows=set(),
+                config=(penalty_word(9, 50), 5))
+
+
+WINDOW_CASES = {
+    8: {
+        "place_0": case_place_0,
+        "place_1": case_place_1,
+        "place_2": case_place_2,
+        "place_3": case_place_3,
+        "ends": case_ends,
+        "extremes": case_extremes,
+        "span": case_span,
+    },
+}
+
+
 def generate(folder):
     coverage = {}
-    for name, build in CASES.items():
+    cases = dict(CASES)
+    cases.update(WINDOW_CASES.get(model.DISPARITIES, {}))
+    for name, build in cases.items():
         case = build()
         events = Counter()
         prediction_events(case, events)
@@ -350,6 +497,8 @@ def generate(folder):
             handle.write("\n".join(lines) + "\n")
         outputs = (case["width"] - 4) * (case["height"] - 4)
         print("wrote %s: %d x %d, %d output beats per configuration" % (path, case["width"], case["height"], outputs))
+        if "check" in case:
+            case["check"](case)
         coverage[name] = events
     return coverage
 
@@ -371,7 +520,12 @@ def report(coverage):
     print()
     print("%-24s" % "feature" + "".join(" %*s" % (w, n) for w, n in zip(widths, names)) + "   total")
     missing = []
+
+    # Skip the neighbor offsets that the window width cannot give
+    offsets = {model.offset_label(4 * shift) for shift in range(-2, 3)} | {"none"}
     for feature in features():
+        if not isinstance(feature, str) and feature[0] == "offset" and feature[2] not in offsets:
+            continue
         label = feature if isinstance(feature, str) else "%s %s" % (feature[1], feature[2])
         counts = [coverage[name][feature] for name in names]
         print("%-24s" % label + "".join(" %*d" % (w, c) for w, c in zip(widths, counts)) + " %7d" % sum(counts))
@@ -408,7 +562,15 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases of tests/cases.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail if a committed file differs")
+    parser.add_argument("--window", type=int, choices=(8, 12), default=12,
+                        help="window width (DISPARITIES): 12 for the base, 8 for the derivative")
     arguments = parser.parse_args()
+
+    # Reload the model with the width as its default, so that calls that give none take it
+    if arguments.window != model.DISPARITIES:
+        os.environ["SGM_WINDOW"] = str(arguments.window)
+        importlib.reload(model)
+    print("window of %d disparities" % model.DISPARITIES)
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as folder:

@@ -1,8 +1,12 @@
 # Balaton-SGM reference model
 
+import os
 from collections import namedtuple
 
-DISPARITIES = 12
+# Window width, 12 for the base. The case generator reloads the model with
+# SGM_WINDOW set to the width it is asked for, so that every function that
+# takes a width defaults to it.
+DISPARITIES = int(os.environ.get("SGM_WINDOW", "12"))
 COST_MAX = 24
 P2_MAX = 103
 CONFIDENCE_MAX = 255
@@ -73,8 +77,15 @@ def base_max(disparities=DISPARITIES):
     return (128 - disparities) // 4 * 4
 
 
+def window_start(prediction, disparities=DISPARITIES):
+    """Window base before the clamp. A window of 8 rounds from p + 2, so that
+    p lands at positions 2 to 5 rather than on the upper end."""
+    lead = 2 if disparities == 8 else 0
+    return 4 * ((prediction + lead) // 4) - 4
+
+
 def window_base(prediction, disparities=DISPARITIES):
-    return min(max(4 * (prediction // 4) - 4, 0), base_max(disparities))
+    return min(max(window_start(prediction, disparities), 0), base_max(disparities))
 
 
 def block_bases(predictions, width, height, late_rows, disparities=DISPARITIES):

@@ -1,5 +1,6 @@
 # Balaton-SGM reference model tests
 
+import importlib.util
 import os
 import sys
 from collections import Counter
@@ -75,7 +76,57 @@ def test_window_base_narrow_window():
     assert model.base_max(11) == 116
     assert model.window_base(127, 8) == 120
     assert model.window_base(255, 8) == 120
-    assert model.window_base(123, 8) == 116
+    assert model.window_base(121, 8) == 116
+    assert model.window_base(122, 8) == 120
+
+
+def test_window_base_of_eight():
+    expected = {0: 0, 1: 0, 2: 0, 5: 0, 6: 4, 9: 4, 10: 8, 42: 40, 43: 40, 45: 40, 46: 44,
+                117: 112, 118: 116, 121: 116, 122: 120, 126: 120, 127: 120, 200: 120, 255: 120}
+    for prediction, base in expected.items():
+        assert model.window_base(prediction, 8) == base, prediction
+
+
+def test_prediction_place_in_window():
+    # a window of 8 takes p at positions 2 to 5, the base's window of 12 at 4 to 7
+    for prediction in range(2, 123):
+        assert 2 <= prediction - model.window_base(prediction, 8) <= 5, prediction
+    for prediction in range(4, 120):
+        assert 4 <= prediction - model.window_base(prediction) <= 7, prediction
+
+    # the base's rule would put a prediction of 43 on the upper end of an 8-wide window
+    assert model.window_start(43) == 36
+    assert model.window_start(43, 8) == 40
+
+
+def test_plane_of_eight_predicted_exactly():
+    # disparity 43 predicted exactly wins at position 3 of the window 40 to 47
+    width, height = 64, 8
+    left = noise_image(width, height, 13)
+    right = [row[43:] + row[:43] for row in noise_image(width, height, 13)]
+    beats = model.run_stripe(width, height, left, right, [[43] * 8], set(), 8, 32, 0, disparities=8)
+    columns = width - 4
+    inside = [beat for index, beat in enumerate(beats) if index % columns + 2 >= 40 + 7 + 2]
+    assert inside and all(beat.tdata & 0xFF == 43 for beat in inside)
+
+
+def test_window_from_environment():
+    # a second copy of the model, loaded with SGM_WINDOW set, takes 8 as its default
+    spec = importlib.util.spec_from_file_location("sgm_model_eight", model.__file__)
+    narrow = importlib.util.module_from_spec(spec)
+    saved = os.environ.get("SGM_WINDOW")
+    os.environ["SGM_WINDOW"] = "8"
+    try:
+        spec.loader.exec_module(narrow)
+    finally:
+        if saved is None:
+            del os.environ["SGM_WINDOW"]
+        else:
+            os.environ["SGM_WINDOW"] = saved
+    assert narrow.DISPARITIES == 8
+    assert narrow.base_max() == 120 and narrow.window_base(43) == 40
+    assert narrow.block_bases([[43, 122]], 16, 8, set()) == [[40, 120]]
+    assert model.DISPARITIES == 12 and model.window_base(43) == 36
 
 
 def test_late_and_missing_blocks_use_base_zero():

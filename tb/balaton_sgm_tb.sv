@@ -4,8 +4,8 @@ module balaton_sgm_tb;
 
   // Stream and register constants
   localparam int LATENCY = 11;
-  localparam int WINDOW = 12;
-  localparam int BASE_LIMIT = 116;
+  localparam int WINDOW = sgm_pkg::DISPARITIES;
+  localparam int BASE_LIMIT = (128 - WINDOW) / 4 * 4;
   localparam bit [31:0] ID_VALUE = 32'h53474D0C;
   localparam bit [31:0] PENALTY_RESET = 32'h0000_2008;
   localparam bit [31:0] UNIQUENESS_RESET = 32'h0000_0004;
@@ -245,6 +245,9 @@ module balaton_sgm_tb;
   function automatic int window_base(int prediction);
     int base;
     base = 4 * (prediction / 4) - 4;
+    // A window of 8 rounds from p + 2, so that p lands at positions 2 to 5
+    if (WINDOW == 8)
+      base = 4 * ((prediction + 2) / 4) - 4;
     if (base < 0)
       base = 0;
     if (base > BASE_LIMIT)
@@ -651,6 +654,20 @@ module balaton_sgm_tb;
     end
   end
 
+  // Check that tlast and tuser keep their reset value of 0 from a pixel reset
+  // to the next output beat. An unreset flip-flop would hold a random start
+  // value or the last beat's flags there.
+  bit outputs_reset = 1'b0;
+
+  always @(negedge pix_clk) begin
+    if (m_dsp_tvalid) begin
+      outputs_reset = 1'b0;
+    end else if (outputs_reset && (m_dsp_tlast || m_dsp_tuser != 2'b00)) begin
+      fail($sformatf("m_dsp_tlast %0d and m_dsp_tuser %0d after a pixel reset, before any output beat", m_dsp_tlast, m_dsp_tuser));
+      outputs_reset = 1'b0;
+    end
+  end
+
   // AHB-Lite master
 
   localparam int KIND_SLAVE = 0;
@@ -747,7 +764,7 @@ module balaton_sgm_tb;
     if (size != 3'd2)
       return '0;
     case (address)
-      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_ID: return {ID_VALUE[31:8], 8'(WINDOW)};
       ADDRESS_PENALTY: return reg_penalty;
       ADDRESS_UNIQUENESS: return reg_uniqueness;
       ADDRESS_STATUS: return status_expect;
@@ -979,6 +996,7 @@ module balaton_sgm_tb;
     expect_queue.delete();
     s_pix_tvalid = 1'b0;
     s_pred_tvalid = 1'b0;
+    outputs_reset = 1'b1;
   endtask
 
   task automatic pix_reset_release();
@@ -2196,6 +2214,104 @@ module balaton_sgm_tb;
     check_status(PRED_UNDERRUN, "block row 0 late");
   endtask
 
+  // Count the output pixels of configuration k in rows first to last whose
+  // whole window lies right of the stripe's left edge and whose winner is at
+  // window position place, or every such pixel for place -1
+  function automatic int place_count(int c, int k, int place, int first, int last);
+    int count;
+    count = 0;
+    for (int y = (first > 2 ? first : 2); y <= last && y < case_height[c] - 2; y++) begin
+      for (int x = 2; x < case_width[c] - 2; x++) begin
+        int base;
+        base = case_late[c][y / 8] ? 0 : window_base(int'(prediction_word(c, x / 8, y / 8)));
+        if (x - (base + WINDOW - 1) >= 2 && (place < 0 || int'(model_word(c, k, x, y)[6:0]) - base == place))
+          count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Planes predicted exactly at each place of the prediction in the window,
+  // winners at both window ends, predictions 0 and 127, and the widest and
+  // narrowest stripes back to back
+  task automatic run_places();
+    localparam int CASES = 8;
+    localparam int STRIPES = 9;
+    string names [CASES];
+    int cases [CASES];
+    int stripes [STRIPES];
+    int order [STRIPES];
+    names = '{"place_0", "place_1", "place_2", "place_3", "ends", "extremes", "span", "narrow"};
+    order = '{0, 1, 2, 3, 4, 5, 6, 7, 6};
+    for (int i = 0; i < CASES; i++)
+      load_case(names[i], cases[i]);
+
+    // Hold the cases to what the stripes are for
+    for (int i = 0; i < 4; i++) begin
+      int c;
+      int all;
+      int ends;
+      c = cases[i];
+      all = place_count(c, 1, -1, 2, case_height[c]);
+      ends = place_count(c, 1, 0, 2, case_height[c]) + place_count(c, 1, WINDOW - 1, 2, case_height[c]);
+      if (all == 0 || ends != 0)
+        fail($sformatf("case %s: %0d of %0d pixels with a whole window win at a window end, expected none", names[i], ends, all));
+      else
+        note($sformatf("case %s: none of %0d pixels with a whole window wins at a window end", names[i], all));
+    end
+    begin
+      int c;
+      int low;
+      int high;
+      c = cases[4];
+      low = place_count(c, 1, 0, 2, 7);
+      high = place_count(c, 1, WINDOW - 1, 11, 15);
+      if (low * 10 < place_count(c, 1, -1, 2, 7) * 9 || high * 10 < place_count(c, 1, -1, 11, 15) * 9)
+        fail($sformatf("case %s: %0d winners at position 0 and %0d at position %0d, too few", names[4], low, high, WINDOW - 1));
+      else
+        note($sformatf("case %s: %0d winners at position 0, %0d at position %0d", names[4], low, high, WINDOW - 1));
+    end
+    begin
+      int c;
+      int top;
+      bit [1:0] limits;
+      c = cases[5];
+      top = place_count(c, 1, WINDOW - 1, 2, 7);
+      limits = '0;
+      for (int k = 0; k < blocks_down(c); k++)
+        for (int j = 0; j < blocks_across(c); j++) begin
+          limits[0] |= prediction_word(c, j, k) == 8'd0;
+          limits[1] |= prediction_word(c, j, k) == 8'd127;
+        end
+      if (top == 0 || limits != 2'b11)
+        fail($sformatf("case %s: %0d winners at disparity 127, predictions 0 and 127 %b", names[5], top, limits));
+    end
+
+    // Send the stripes back to back, each on its own case's configuration
+    for (int i = 0; i < STRIPES; i++)
+      stripes[i] = new_stripe(cases[order[i]]);
+    write_config(cases[order[0]], 1);
+    fork
+      begin
+        for (int i = 0; i < STRIPES; i++)
+          start_stripe(stripes[i]);
+      end
+      begin
+        for (int i = 0; i < STRIPES; i++) begin
+          if (i > 0)
+            wait_last_move(stripes[i - 1]);
+          dma_stripe(stripes[i]);
+        end
+      end
+      begin
+        for (int i = 0; i < STRIPES - 1; i++)
+          write_after_row4(stripes[i], cases[order[i + 1]], 1);
+      end
+    join
+    drain_outputs();
+    check_status('0, "windows of the derivative");
+  endtask
+
   // Wide, narrow, wide, back to back
   task automatic run_widths();
     int w;
@@ -2407,6 +2523,7 @@ module balaton_sgm_tb;
       "widths": run_widths();
       "limits": run_limits();
       "registers": run_registers();
+      "places": run_places();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     ahb_drain();

@@ -29,7 +29,10 @@ export DESIGN
 TIMING_DRIVEN ?= 1
 
 KIT := flow/kit.tcl
-SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_ports.sdc
+SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc constraints/balaton_sgm_ports.sdc
+ifneq ($(VARIANT),)
+SDC += constraints/balaton_sgm_func.sdc constraints/balaton_sgm_shift.sdc
+endif
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN := $(BUILD)/floorplan/$(DESIGN).odb
 GRID := $(BUILD)/pdn/$(DESIGN).odb
@@ -79,7 +82,7 @@ $(SCRATCH)/floorplan.stamp: flow/floorplan.tcl $(KIT) $(NETLIST) FORCE
 $(SCRATCH)/pdn.stamp: flow/pdn.tcl $(KIT) $(FLOORPLAN) FORCE
 	$(call stamp)
 
-$(SCRATCH)/place.stamp: flow/place.tcl $(KIT) $(SDC) $(GRID) FORCE
+$(SCRATCH)/place.stamp: flow/place.tcl $(if $(VARIANT),flow/spares.tcl) $(KIT) $(SDC) $(GRID) FORCE
 	$(call stamp,TIMING_DRIVEN=$(TIMING_DRIVEN))
 
 $(SCRATCH)/report.stamp: flow/report.tcl flow/picture.tcl $(KIT) $(SDC) $(PLACED) FORCE

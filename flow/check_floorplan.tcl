@@ -149,6 +149,10 @@ foreach column $columns {
     }
   }
   set stack [lsort -real -index 1 $stack]
+  if {[llength $stack] == 0} {
+    incr overlaps
+    continue
+  }
   for {set index 1} {$index < [llength $stack]} {incr index} {
     set gap [expr {[lindex $stack $index 1] - [lindex $stack [expr {$index - 1}] 3]}]
     set narrowest_inner [expr {min($narrowest_inner, $gap)}]
@@ -166,7 +170,7 @@ foreach column $columns {
   }
 }
 judge channels [expr {$narrowest_inner >= 60.0 && $narrowest_outer >= 40.0 && $narrowest_bus >= $bus_channel && $overlaps == 0}] \
-  "inner [format %.2f $narrowest_inner] um (60), outer [format %.2f $narrowest_outer] um (40), bus [format %.2f $narrowest_bus] um ($bus_channel), overlaps $overlaps"
+  "inner [format %.2f $narrowest_inner] um (60), outer [format %.2f $narrowest_outer] um (40), bus [format %.2f $narrowest_bus] um ($bus_channel), overlaps or empty columns $overlaps"
 
 # Halos: no row and no cell within 13 um of a macro
 set intruders 0

@@ -395,13 +395,21 @@ check-floorplan: $(PLACED)
 signoff-early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED)
 
-# What CI runs on every landing
+# What CI runs on every landing: the base's function and the derivative's
+# bench, then each design placed without timing weights, its gate-level
+# reset and latency, its early sign-off and its floorplan check
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place TIMING_DRIVEN=0
 	$(MAKE) gate-synth
 	$(MAKE) signoff-early TIMING_DRIVEN=0
 	$(MAKE) check-floorplan TIMING_DRIVEN=0
+	$(MAKE) w8-src
+	signoff run signoff/balaton_sgm_w8.toml --only design,bench
+	$(MAKE) w8-place TIMING_DRIVEN=0
+	$(MAKE) w8-gate-synth
+	$(MAKE) w8-signoff-early TIMING_DRIVEN=0
+	$(MAKE) w8-check-floorplan TIMING_DRIVEN=0
 
 # ECO revisions on the routed database
 include flow/eco.mk

@@ -178,7 +178,7 @@ are listed below by their number in ``mutants/mutants.csv``.
      - proved equal to the RTL at the ports of ``sgm_regs``
    * - 100
      - ``u_aggregator.u_cost_store.s8_write`` is stuck at 1
-     - open, no difference at the ports by the argument below
+     - proved equal to the RTL in every word that a path reads
 
 The bench already has twelve runs, the most that sign-off accepts, and no
 run was added for these mutants. Because sign-off does not read the proofs
@@ -301,9 +301,129 @@ from the RTL in two ways, and neither reaches an output.
   register still holds a column of an earlier stripe, and those rows do not
   use their upper words.
 
-These arguments are not proved. A proof at the ports would need the whole
-pixel pipeline with its memories, so mutant 100 remains a survivor within the
-bars.
+``tests/formal/prove_cost_store_mutant.py`` proves these arguments with SBY.
+It writes the original and the mutant as renamed copies of
+``rtl/sgm_cost_store.sv``, the mutant with ``s8_write`` tied to 1 (in reset
+too), and places both in ``tests/formal/cost_store_pair.sv``, which takes the
+place of ``sgm_cost_store``. Each of the sixteen macros is modeled by
+``tests/formal/cost_store_sram_model.sv``. The model has the timing of the
+bench model (both ports latched at the rising edge, written and read in the
+low phase) but keeps only the word at a tracked column, which the solver
+chooses freely and then holds. A read of any other column, a deselected read
+and a collision return free data, and the model asserts that no collision
+occurs. Because the tracked column can be any column, the proof covers every
+word. Each memory starts with its own free contents.
+
+The pair tags every word that is read at the tracked column and follows the
+tag to the stage-5 registers. It also records whether both stores made the
+read and whether it was clean, which means that the two memories held the
+same word at the tracked column. A write of the column by the original makes
+it clean. A write by the mutant alone makes it unclean, unless the original
+has already written the word that is in the write-back register. The proof
+has two steps:
+
+- Access order, in ``tests/formal/cost_store_miter.sv``. The pair sits in the
+  unchanged ``sgm_aggregator``, which the unchanged ``sgm_stream_in`` and
+  ``sgm_reset_sync`` drive from free stream inputs. The four ``sgm_path``
+  instances are replaced by ``tests/formal/cost_store_path_stub.sv``, which
+  asserts that a path never reads a tagged word unless both stores read it
+  clean. A path reads its neighbor word where ``s5_beat`` is set and
+  ``s5_fresh`` is clear, because ``sgm_path`` uses the word that it registers
+  at that beat only through ``s6_allow``, which is 0 where the path starts
+  afresh.
+- Data, in ``tests/formal/cost_store_data_miter.sv``. The pair stands alone,
+  with every control input free, and a tagged word that both stores read
+  clean must be equal in both at stage 5.
+
+Together the two steps show that every word that a path reads is equal in the
+two stores, and that neither store ever reads and writes one address at one
+edge. The miters make these assumptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Reason
+   * - The run starts in reset with ``pix_clk`` low, ``pix_clk`` changes in
+       every solver step (``multiclock on``), and ``scan_en`` and
+       ``test_mode`` are 0
+     - as in the reset mutant proofs, because scan shift does not run the
+       pipeline
+   * - The stream inputs, the predictor's outputs (``s5_base``,
+       ``s5_row_valid``, ``s5_up_valid`` and the shifts), the costs and the
+       penalties are free
+     - they decide only values and where a path starts afresh, and a free
+       ``s5_up_valid`` includes a valid block row everywhere
+   * - Each path result is free, and both stores get the same one
+     - a path result depends on its neighbor word only where the path does
+       not start afresh, so it can differ only after a word that a path read
+       has differed
+   * - A read that the proof does not keep returns free data
+     - this covers every word that the bench model can return, unknown ones
+       included
+
+Both steps are proved by k-induction (``smtbmc`` with yices), the access
+order at a depth of 26 steps (13 ``pix_clk`` cycles) and the data at 12
+steps. The induction needs invariants, which are asserted and proved with the
+rest, in ``tests/formal/cost_store_order_checks.vh`` and
+``tests/formal/cost_store_data_checks.vh``. The access-order invariants follow
+each accepted beat through stages 0 to 7 as a ghost record (its column, row,
+stripe width and the result of its read), tie each stage register and the
+write-back column to these records, link each record to the beat before it,
+and follow the last pass of the tracked column in an output row. The data
+invariants hold the two write-back registers equal, the two tracked words
+equal while clean, and the stage-5 words equal where tagged.
+
+The script also checks the proof itself. With every tagged word flagged, a
+path must read one, which shows that the assumptions leave the rows where the
+upper paths run reachable. With the fresh exemption removed, so that a path
+would read its neighbor word at every beat, the access-order step must fail,
+which shows that the exemption carries the proof. A mutant with ``s8_write``
+stuck at 0 must fail the data step, and the unchanged copy must pass both
+steps. The run with every tag flagged and the run without the exemption
+search for a failure with ``abc pdr``, without the invariants. A failure counts only where it is expected, at the path stand-in
+or in the data checks. Run it from the root of the repository::
+
+    python3 tests/formal/prove_cost_store_mutant.py --work DIR
+
+The work folder defaults to ``$BUILD_DIR/formal_cost_store`` and is emptied
+first. The script runs three proofs side by side (``--jobs``), prints each
+result and exits non-zero if any run does not end as expected. The whole run
+took 5 minutes 22 seconds and gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - every tagged word flagged, mutant 100
+     - FAIL as expected, a path reads a tagged word at step 211
+     - 164 s
+   * - access order, mutant 100
+     - PASS
+     - 238 s
+   * - data, mutant 100
+     - PASS
+     - 41 s
+   * - access order, unchanged copy
+     - PASS
+     - 277 s
+   * - data, unchanged copy
+     - PASS
+     - 24 s
+   * - data, ``s8_write`` stuck at 0
+     - FAIL as expected, the tracked words differ while clean, at step 5
+     - 5 s
+   * - access order without the fresh exemption, mutant 100
+     - FAIL as expected, a path reads a word that was not read clean, at
+       step 201
+     - 68 s
+
+The pair and the checks are written for the base's window of 12 positions
+and its eight cost macros. ``make formal`` does not run this proof, and
+sign-off's ``mutants`` check does not read it, so mutant 100 stays a survivor
+in the sign-off figures.
 
 Later revisions
 ---------------

@@ -155,8 +155,12 @@ Known weaknesses:
   limit.
 - Mutant survivors: 0 and 93 are proved equivalent at the ports of the
   register block on the base and on both revisions
-  (`tests/formal/prove_reset_mutants.py`, `make formal`); 100 changes no
-  port in any bench case, by the argument in the test plan, without proof.
+  (`tests/formal/prove_reset_mutants.py`, `make formal`); 100 (the cost
+  store's write enable stuck at 1) is proved by k-induction to give every
+  word that a path reads exactly as the RTL does
+  (`tests/formal/prove_cost_store_mutant.py`, in `make formal`, about 5
+  minutes), on the base's width only. Sign-off's mutant check does not read
+  the proofs, so all three stay listed as survivors.
 
 ## Layout of the repository
 

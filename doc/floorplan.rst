@@ -256,3 +256,218 @@ chains are stitched it checks that every flip-flop is a scan flip-flop. After
 stitching it traces six chains from ``scan_in``: chains 0 to 4 must hold only
 ``pix_clk`` flip-flops and differ in length by one at most, and chain 5 must
 hold the ``hclk`` flip-flops.
+
+Derivative of a window of 8
+---------------------------
+
+The derivative ``balaton_sgm_w8`` keeps the base's data flow from west to
+east and its pin sides, but its cost store has six macros, so each cost
+column holds three. Its floorplan is made by the same script, which takes
+the derivative's figures when ``DESIGN`` is ``balaton_sgm_w8``.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The cost columns hold the macros in the base's order from south to north:
+bank 0 upright, bank 1 flipped and bank 2 upright in the west column (banks
+3 to 5, mirrored, in the east column). Banks 0 and 1 share a read channel of
+62.18 um, as in the base. Banks 1 and 2 face each other with their write
+ports, and their write channel is the one that the census-to-aggregator bus
+crosses. Bank 2 reads into the channel at the core's north edge.
+
+A channel through a column runs from west to east, so only the horizontal
+layers cross it. In sky130hd met2 and met4 are vertical, which leaves met3,
+and met1 where the cells leave it free. The bus channel is therefore sized
+from met3 alone, after the global router's layer adjustment of 10%. At a
+pitch of 0.68 um that is 1.32 usable tracks per um of channel. The bus
+carries about 75 nets (costs, window bases, row valids, realignment shifts,
+column and control bits), and the channel's own nets are the write data and
+masks of banks 1 and 2, 72 nets. To keep the 147 nets on at most half of the
+usable tracks the channel must be at least 2 x 147 / 1.32 = 222 um wide, and
+``make check-floorplan`` holds it to 240 um. The met5 straps stand at half
+the base's macro pitch, 88 rows (239.36 um), and cross every macro at the
+same heights only when the macro starts on that grid. Bank 2 therefore
+stands 88 rows higher than a 62.18 um channel would put it, which makes the
+bus channel 301.54 um. A first floorplan with bank 2 off that grid lost 20
+vias between met4 and met5 at its north edge (PDN-0110).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel (south to north)
+     - Height (um)
+     - Serves
+   * - core edge to bank 0
+     - 40.80
+     - write port of bank 0
+   * - bank 0 to bank 1
+     - 62.18
+     - read ports of banks 0 and 1
+   * - bank 1 to bank 2
+     - 301.54
+     - write ports of banks 1 and 2, and the bus
+   * - bank 2 to core edge
+     - 40.42
+     - read port of bank 2
+
+The column is 40.80 + 3 x 416.54 + 62.18 + 301.54 + 40.42 = 1694.56 um,
+623 rows, and this sets the core height. The line buffers stand at the
+base's heights (rows 191 and 367), so their shared read channel at
+y = 967 um lies inside the height of the bus channel, and the streams enter
+level with it.
+
+Outline
+~~~~~~~
+
+The width follows from the cell area measured at RTL freeze. The
+derivative's synthesis gives 34,026 cells and 289,281 um2. The trial run
+w8-t1 of the flow on that netlist measured 484,555 um2 of cells and taps
+after the clock tree stage, and in the base the area grew by 5.1% from the
+tree stage to the final database (run rel-1c's rebuild, 628,063 to
+659,815 um2). With about 3,600 um2 of spare cells and the 2,276,308 um2 of
+eight macros, the block needs 2.789 mm2, which at 44% is a core of
+6.339 mm2. Over a height of 1694.56 um that is 3741 um, rounded up to
+8,139 sites, 3743.94 um. The core is 2.2 times as wide as it is tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Core
+     - 3743.94 x 1694.56
+   * - Die
+     - 3764.18 x 1716.32 (the core with 10.12 um at the sides and 10.88 um
+       at the top and bottom), 6.461 mm2
+   * - Rows
+     - 623, 2.72 um each, site ``unithd``
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x in the core, um)
+     - Contents
+   * - 0 to 800
+     - input registers, the two line-buffer macros
+   * - 800 to 1671
+     - window predictor, 5x5 windows, census, census register and taps, costs
+   * - 1671 to 2381
+     - cost macros 0 to 2
+   * - 2381 to 2884
+     - aggregator and winner, register block
+   * - 2884 to 3594
+     - cost macros 3 to 5
+   * - 3594 to 3743.94
+     - output registers and their spare cells
+
+The line-buffer column and the macro columns keep the base's widths. The
+output region is cut to 150 um, because it holds only the output
+registers. The rest, 1374 um, is shared by the two logic regions in
+proportion to the cell area that the base placed in each, scaled by each
+region's share of the derivative's synthesized area: 63% (871 um) to the
+census and cost region and 37% (503 um) to the aggregator region.
+
+Pins, grid and clock trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins follow the base's rules: the streams and ``pix_clk`` centred on the
+line-buffer read channel at the west edge, the output stream at the same
+height on the east edge, the bus centred over the aggregator region
+(x = 2632.5 um in the core) and the scan ports along the south edge. The
+power grid is the base's, and its met5 pitch of 239.36 um is half the
+pitch of banks 0 and 1.
+
+The clock tree's reach is the core width plus half its height, 4.59 mm, so
+``make check-clocks`` bounds the mean insertion delay of ``pix_clk`` at
+ss_100C_1v60 by 0.8 x 4.59 + 1.0 = 4.67 ns.
+
+The registers on port paths are held to their clock's mean arrival as in
+the base. In the derivative the pixel-side registers of the register block
+(the taken values and status toggles) sit behind the block's transfer clock
+gate about 2.7 mm from the clock pin. The first build (run w8-1) put a
+buffer on the gate's output for each late register, and with 22 of them the
+gate drove 27 pins and every one of them arrived 0.45 to 0.6 ns after the
+mean of 4.57 ns. A late register behind a clock gate now takes a clone of
+the gate beside it, fed from the gate's clock input, so the gate's own load
+does not grow.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative ``balaton_sgm_w8`` carries spare cells, so that a fault found
+in silicon can be mended by a change to the metal layers alone. The base
+carries none. ``flow/spares.tcl`` adds them in the placement stage, after
+global placement has put the units in their regions and before repair and
+legalization. Their target is 1% of the cells of the synthesized netlist,
+rounded to clusters of about ten cells, since timing-driven placement adds
+a different number of buffers in each mode.
+
+The spares stand in clusters. Each cluster holds the cells below and one
+``sky130_fd_sc_hd__conb_1`` tie cell, all laid out in two or three rows of
+about 20 um and legalized with the rest of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - NAND2
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2
+   * - NOR2
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2
+   * - Inverter
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2
+   * - 2-input mux
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+   * - Buffer
+     - ``sky130_fd_sc_hd__buf_2``
+     - 1
+   * - Scan flip-flop on ``pix_clk``
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - 2, or 1 in the register block
+   * - Scan flip-flop on ``hclk``
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - 2 in the register block only
+
+The clusters are shared among four regions: half go to the aggregator
+(``u_aggregator`` without the cost store and the winner), a fifth to the
+winner (``u_aggregator.u_winner``), and 15% each to the register block
+(``u_regs``) and to the output stream, which runs from the ``m_dsp_*``
+output registers through their port buffers to the pins at the east. The
+register block holds the pixel-side shadow registers as well, so its
+clusters carry a flip-flop on each clock. Each region's placed cells are
+halved across their longer side until there is one group for each cluster,
+and the cluster stands at the cell nearest the middle of its group where it
+keeps clear of the macros, their 13 um halos and the soft channel
+blockages.
+
+Every cell is named after its region, cluster and kind, for example
+``spare_winner_3_mux2_0`` and ``spare_regs_1_flop_hclk_0``, and the tie net
+of a cluster is ``spare_<region>_<cluster>_low``. Every input of a spare
+gate is tied to the LO output of its cluster's tie cell, and every output is
+left open. A spare flip-flop has only D tied. Its clock pin is on the net
+behind the clock's port buffer, where the clock tree hangs every ungated
+flip-flop on a leaf buffer, and its SCD and SCE are left open, so that scan
+stitching takes it into a chain by location like any other flip-flop. The
+spares are therefore counted in the chain balance, and scan stays full.
+
+In run w8-1 the 34,018 cells of the synthesized netlist gave 345 spares in
+34 clusters (1.01%), with 34 tie cells on top. All spare flip-flops were
+stitched: the pixel chains held 1415, 1415, 1415, 1414 and 1414 flip-flops
+and the ``hclk`` chain 118, and the floorplan check counted every scan
+flip-flop as chained.
+
+To use a spare in a metal-only change, you take the pins that you need off
+the cluster's tie net and connect them to the signals of the fix. No cell is
+added, moved or removed, so the base layers, the placement, the pins and the
+outline stay as they were. A spare flip-flop keeps its place in its chain
+and its clock leaf, and only its D comes off the tie net. Its Q already
+drives the next flip-flop's scan input, and the new loads join that net.

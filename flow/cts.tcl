@@ -511,11 +511,20 @@ proc clock_flops {port} {
 }
 
 proc balance_port_registers {clock flops window} {
+  global block design port_clones
   set arrivals [lmap flop $flops {arrival [$flop findITerm CLK]}]
   set target [mean_arrival [clock_flops $clock]]
   set late 0
   set early 0
   set stuck 0
+
+  # A late register's new buffer stands beside it, so the net that feeds it
+  # must arrive early enough for the buffer and the wire to it. In the base
+  # 0.2 ns was enough. In the derivative the register block lies far from the
+  # branch cells that serve it, and its registers arrived 0.74 ns after the
+  # chosen net (run w8-2), so the margin there is 0.6 ns.
+  set margin [expr {$design eq "balaton_sgm_w8" ? 0.6 : 0.2}]
+  set gate_loads {}
   foreach flop $flops now $arrivals {
     set pin [$flop findITerm CLK]
     if {$now > $target + $window} {
@@ -523,15 +532,27 @@ proc balance_port_registers {clock flops window} {
       # arrival at the cell it feeds is early enough for one buffer
       set net [$pin getNet]
       set chosen NULL
+      set gate NULL
       while {1} {
         set driver [[$net getFirstOutput] getInst]
+        if {[regexp {__sdlclkp_\d+$} [[$driver getMaster] getName]]} {
+          if {[arrival [$driver findITerm CLK]] <= $target - $margin} {
+            set gate $driver
+          }
+          break
+        }
         if {![regexp {^clock_(delay|leaf|branch)_} [$driver getName]] || ![regexp {__(clkbuf|clkdlybuf4s\d+)_\d+$} [[$driver getMaster] getName]]} break
         set input [$driver findITerm A]
         set net [$input getNet]
-        if {[arrival $input] <= $target - 0.2} {
+        if {[arrival $input] <= $target - $margin && ![regexp {__sdlclkp_\d+$} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
           set chosen $net
           break
         }
+      }
+      if {$gate ne "NULL"} {
+        dict lappend gate_loads $gate $pin
+        incr late
+        continue
       }
       if {$chosen eq "NULL"} {
         incr stuck
@@ -541,6 +562,30 @@ proc balance_port_registers {clock flops window} {
       $pin connect $chosen
       insert_chain [list $pin] sky130_fd_sc_hd__clkbuf_2 1 [$flop getLocation]
       incr late
+    }
+  }
+
+  # Late registers behind a clock gate share a clone of the gate, fed from
+  # the gate's clock and placed among them. A buffer on the gate's own
+  # output would load the gate, and in run w8-1 22 such buffers on the
+  # register block's transfer gate made all its registers later.
+  dict for {gate pins} $gate_loads {
+    set name "[$gate getName]_port_clone_[incr port_clones]"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach gate_pin {CLK GATE SCE} {
+      [$clone findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+    }
+    set gated [odb::dbNet_create $block ${name}_gclk]
+    $gated setSigType CLOCK
+    [$clone findITerm GCLK] connect $gated
+    set points [lmap pin $pins {[$pin getInst] getLocation}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points])}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $gated
     }
   }
   # Time the moved ones again, since their own buffer can land them early
@@ -564,6 +609,7 @@ proc balance_port_registers {clock flops window} {
     $clock [llength $flops] $target $late $early $stuck [lindex $arrivals 0] [lindex $arrivals end]]
 }
 set registers [port_registers]
+set port_clones 0
 foreach round {1 2} {
   dict for {clock flops} $registers {
     balance_port_registers $clock $flops 0.12

@@ -194,3 +194,71 @@ Findings of the second reading
        ``hresetn`` alone, so a pixel reset makes no transition on the
        crossing.
      - bench ``test=pix_reset_odd`` (status stays clear across the reset)
+
+Findings on the derivative
+--------------------------
+
+The plan's section on the window-of-8 derivative gave findings D1 to D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the base's window base, b = clamp(4 floor(p / 4) - 4, 0, 120),
+       an 8-wide window puts the prediction at positions 4 to 7. A plane at
+       disparity 43 predicted exactly gets the window 36 to 43 and wins at
+       position 7, which the window-edge rule of revision 2 outputs as
+       invalid.
+     - high
+     - At a window of 8, b = clamp(4 floor((p + 2) / 4) - 4, 0, 120), so
+       the prediction lands at positions 2 to 5 and ``s_pred_tdata[1]`` is
+       read. The base keeps its formula.
+     - model tests of both formulas; derivative cases ``place_0`` to
+       ``place_3`` (a plane at each value of p mod 4, predicted exactly, no
+       pixel invalid by the window-edge rule), ``ends``, ``extremes`` and
+       ``span``; bench ``test=places``. With the base's formula forced in,
+       the generator stops and ``place_3`` wins at position 7 in all 392
+       pixels.
+   * - D2
+     - The channel sizing counted met2 to met4 tracks. Only met3 (and met1
+       where free) cross a channel through a column, so the rule passed
+       release 1.0's 62 um channel, which was full and made 13 nets detour.
+     - high
+     - The bus channel is sized from met3 after the 10% layer adjustment:
+       the 75 bus nets and the 72 write nets of the channel on at most half
+       the tracks, at least 222 um, 301.54 um on the met5 grid.
+     - the floorplan document, section "Derivative of a window of 8";
+       ``make check-floorplan`` (bus channel at least 240 um); the global
+       route of run w8-3 (``runs/congestion_w8.png``): no overflow, 98 met3
+       nets in the west bus channel against 398 usable tracks (release
+       1.0: 63 against 81 in its middle channel), and 34 of 859 two-pin
+       nets over 1.5 times their half perimeter, against 69 of 1,092 in
+       release 1.0's global route (``make detours``, run rel-1d)
+   * - D3
+     - Spare flip-flops created with all inputs tied read as already
+       stitched, and one left out of the chains breaks full scan and the
+       floorplan check's count.
+     - medium
+     - Spare flip-flops have only D tied and are stitched by location like
+       every other flip-flop, inside the chain balance.
+     - ``make check-floorplan`` after scan in run w8-3: 1415, 1415, 1415,
+       1414, 1414 and 118 flip-flops, every scan flip-flop chained; with one
+       spare's scan input tied before stitching, scan stitching stops, and
+       with one taken out of its chain the check fails (spread 2). The
+       gate-level scan flush of the derivative's final netlist is not yet
+       run.
+   * - D4
+     - The plan gave 72,000 cells as the ceiling, but sign-off's size check
+       allows 1.5 times the ``cells`` setting, 108,000.
+     - medium
+     - The setting stays at 72,000, twice the estimate, and the documents
+       give the measured count against it.
+     - sign-off's size check on the derivative's synthesis: 33,356 logic
+       cells (34,018 in all, 7,118 registers) against at most 108,000, with
+       the note that the design has 33,356 of the 72,000 cells planned

@@ -953,3 +953,96 @@ tracker gives; its build folder and logs were not kept.
 The run left the checkout clean: it wrote ``runs/signoff.csv`` and the
 except lists of both revisions again, unchanged. These are the figures of
 rel-1 and rel-1b, so the release repeats from its committed files.
+
+Rebuild of release 1.0 (run rel-1d)
+-----------------------------------
+
+``make fix`` and both ECO revisions in a fresh clone of commit 1d8e2bf with
+an empty build folder, started at 23:42 UTC on 25 December 2026 at the
+flow's thread counts, to give the worst paths of the three final databases
+and the release's databases against which the derivative's changes to the
+base's scripts are compared. Its global route is release 1.0's reference
+for the derivative's detour count: ``make detours`` (``flow/detours.tcl``)
+finds 69 of the 1,092 two-pin nets of at least 200 um routed over 1.5
+times their half perimeter, and ``grt.tcl``'s channel report gives 63 met3
+nets against 81 usable tracks in the middle channel of the west column.
+
+The derivative balaton_sgm_w8
+-----------------------------
+
+The derivative's sources are a copy with both ECO patch sets and its own
+patches applied (``flow/w8.mk``), and each stage runs in a make of its own
+with ``DESIGN=balaton_sgm_w8`` in ``build/w8``. Its synthesis gives 34,026
+cells (33,356 logic cells as sign-off counts them, 7,118 registers) and
+289,281 um2, against the plan's estimate of about 36,000. Sign-off's
+function checks on the derivative's copy (``--only
+lock,design,bench,mutants,coverage``) passed: all 12 bench runs, mutants 29
+of 30 and 18 of 20 (survivors 1, 93 and 100, the same changes as the
+base's 0, 93 and 100), 100% of lines and 98.76% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - w8-t1
+     - trial: revision 2's RTL at a window of 8 without the D1 window base
+       (top renamed in the netlist), first outline 3758.20 x 1694.56 um, no
+       spares, 4 threads
+     - placed +0.227 ns, tree 484,555 um2 of cells and taps, global route
+       -0.012 ns after repair with no overflow, 34 of 901 two-pin nets
+       detoured; an earlier floorplan with bank 2 off the met5 grid lost 20
+       met4-to-met5 vias (PDN-0110)
+   * - w8-1
+     - the derivative's RTL, outline 3743.94 x 1694.56 um, 345 spare cells
+     - setup +0.024 ns after the tree, -0.060 ns after global repair; the
+       ``pix_clk`` port registers at 4.46 to 5.16 ns against a mean of 4.57
+       ns at ss, 15 of them kept late
+   * - w8-2
+     - a late register behind a clock gate takes a clone of the gate of its
+       own
+     - the 15 gated registers came to 4.77 ns, but 6 ungated ones stayed at
+       5.13 to 5.18 ns, and 16 clones loaded the trunk net from 16 to 46
+       pins
+   * - w8-3
+     - late registers of one gate share one clone; the derivative's late
+       registers take a net 0.6 ns ahead of the mean, not 0.2
+     - port registers at 4.46 to 4.65 ns (``pix_clk``) and 1.75 to 1.88 ns
+       (``hclk``) after the tree; global route without overflow, -0.058 ns
+       (one endpoint) after repair, hold met at both corners; 34 of 859
+       two-pin nets detoured; 43.87% utilization after global routing
+
+In w8-1 the register block's pixel-side registers (the taken values, the
+status toggles, the acknowledge and the window-edge flag) were late. The
+tree's first round had put a ``clkbuf_2`` beside each late register on the
+net of its transfer clock gate, and with 22 of them the gate drove 27 pins
+(0.85 ns through it). Six ungated ones had taken a buffer from the output
+of their ``clkdlybuf4s25_2`` branch cell, whose arrival at its leaf was
+0.2 ns ahead of the mean, but the weak branch cell and the wire to the
+register made them arrive 0.74 ns after that net. Both changes are inert
+in the base, whose balance never reached a clock gate and never chose a
+gate's output (``flow/cts.tcl`` keeps the base's 0.2 ns), so the base's
+tree stage is unchanged; the rebuild below confirms it.
+
+Global route of w8-3 (``runs/congestion_w8.png``, channels from
+``grt.tcl``, met3 nets against usable tracks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Release 1.0 (rel-1d)
+     - Derivative (w8-3)
+   * - west column, channel that the bus crosses
+     - 63 of 81 (62.18 um, mean use 92%)
+     - 98 of 398 (301.54 um, mean use 64%)
+   * - west column, read channel of banks 0 and 1
+     - 50 of 81 (mean use 87%)
+     - 38 of 81 (mean use 75%)
+   * - line-buffer read channel
+     - 44 of 81 (mean use 84%)
+     - 58 of 81 (mean use 88%)
+   * - two-pin nets over 1.5 times their half perimeter
+     - 69 of 1,092
+     - 34 of 859

@@ -8,7 +8,10 @@ stripe. Each pixel searches 12 disparities placed by a per-block prediction,
 and costs are aggregated along four paths. The block is one flat level,
 `balaton_sgm`, on sky130hd: `pix_clk` at 82.5 MHz, an AHB-Lite slave on
 `hclk` at 50 MHz, ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros (two line
-buffers, eight cost store) and about 36,000 cells.
+buffers, eight cost store) and about 36,000 cells. A derivative,
+`balaton_sgm_w8`, searches 8 disparities with six cost macros and carries
+revision 2's function in its RTL; it is built from the same sources and
+scripts (release 1.1, in progress, below).
 
 ![Routed layout](runs/route.png)
 
@@ -59,6 +62,41 @@ and density rules").
 The edge-aware penalty awaits the customer's validation: `EDGE_THRESHOLD`
 resets to 255, which disables it and gives the base's outputs bit for bit.
 Revision 2's changed invalid rule awaits the post-filter owner's approval.
+
+## Release 1.1: the derivative balaton_sgm_w8
+
+The derivative is revision 2 at a window of 8: the cost store holds
+3 x 8 x 7 = 168 bits a column in six macros, the window base is
+clamp(4 floor((p + 2) / 4) - 4, 0, 120) so that an exact prediction lands
+at positions 2 to 5 (design review, D1), and ports, clocks, modes, resets,
+scan, latency (11 cycles) and the register map are revision 2's, but for
+the ID value 0x53474D08. Its sources are not kept twice: `make w8-src`
+copies `rtl`, `model`, `tb` and `tests`, applies both ECO patch sets and
+`derivative/w8/*.patch`, and writes the derivative's cases with the copy's
+generator (`--window 8`), and every stage runs in a make of its own with
+`DESIGN=balaton_sgm_w8` in `build/w8` (`make w8-STAGE`, for example `make
+w8-grt`). `make signoff-w8` builds it from an empty folder to GDS and views
+and runs the project's scripts and `signoff run signoff/balaton_sgm_w8.toml
+--record`. `make signoff` still builds release 1.0's three revisions, whose
+RTL, cases and patches are unchanged.
+
+RTL freeze. The derivative's RTL (commit 20aa73b, `derivative/w8/rtl.patch`
+on revision 2) is frozen. Its synthesis measures 34,026 cells and
+289,281 um2 (33,356 logic cells as sign-off counts them, against the plan's
+36,000), and with the growth that the base showed from synthesis to the
+final database, the spare cells and the eight macros, 44% utilization gives
+a core of 3743.94 x 1694.56 um and a die of 3764.18 x 1716.32 um, a die area
+of 6,460,537 um2 (floorplan document, "Derivative of a window of 8"). The
+outline can join the derivative's locked limits as a goal on
+`die_area_um2`.
+
+Status of the derivative (runs w8-1 to w8-3, `runs/runs.rst`): the function
+checks pass on the derivative's copy (12 bench runs, mutants 29 of 30 and
+18 of 20, 100% of lines and 98.76% of branches), the floorplan check passes
+after scan and global routing (43.87% at global route), and the global
+route of w8-3 has no overflow and half the share of detoured nets of
+release 1.0. No uninterrupted `make signoff-w8` has ended yet, so the
+derivative is not signed off.
 
 ## Targets and results
 

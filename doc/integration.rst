@@ -510,6 +510,56 @@ the library names, so load the views of one revision at a time.
 
 The GDS contains the standard cells and the SRAM macros merged in.
 
+Derivative balaton_sgm_w8
+-------------------------
+
+The derivative searches 8 disparities instead of 12 and holds its cost
+store in six macros, so it contains eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (two line buffers, six cost
+store). It carries revision 2's function. Its ports, clocks, resets, modes,
+port budgets, latency (11 cycles), scan chains and stream rules are those
+of the base as given above, and its cell, LEF macro, GDS structure and
+library names are ``balaton_sgm_w8``, so that it can sit in one library
+with the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3764.18 x 1716.32 um (6.461 mm2)
+   * - Core
+     - 3743.94 x 1694.56 um, with its lower left corner at (10.12, 10.88) um
+       in the die
+   * - Signal pins
+     - the base's layers and edges
+   * - West and east pins
+     - centered on y = 967 um, 2.72 um apart, as in the base
+   * - North pins
+     - centered on x = 2632.5 um (over the register block), 3.68 um apart
+   * - South pins
+     - chains 0 to 4 at the middles of five equal strips of the core width,
+       chain 5 under the register block, ``scan_en`` and ``test_mode`` 40 um
+       east of the middle
+   * - Supply pins
+     - ``VPWR`` and ``VGND`` on met5, 3.2 um wide, at a pitch of 239.36 um
+
+The register map is revision 2's (interface document, sections "Registers"
+to "Revision 2 registers"), with two values of the derivative's own:
+``ID`` reads 0x53474D08, its low byte giving the window width, and a
+winner at position 0 or 7 of the 8-wide window is output as invalid and
+sets ``WINDOW_EDGE``. ``EDGE_THRESHOLD`` resets to 255. The window base is
+clamp(4 floor((p + 2) / 4) - 4, 0, 120), so the DMA must deliver all bits
+of the prediction except bit 0 (the specification, section "Derivative:
+window of 8").
+
+``make signoff-w8`` writes the derivative's views into ``build/w8/views``,
+its layout into ``build/w8/gds/balaton_sgm_w8.gds`` and its scan chains into
+``build/w8/scan/chains.txt``, with the same files as the base's under the
+derivative's name. The derivative is not yet signed off, and its views have
+not been written by a run that ended SIGNOFF PASS.
+
 Status
 ------
 

@@ -42,8 +42,49 @@ $(SOURCE)/design.json: $(SCRATCH)/source.stamp
 	done
 	cd $(SOURCE) && python3 model/gen_cases.py --window 8
 	sed -E -e 's#^  "top": "balaton_sgm",#  "top": "$(DESIGN)",#' -e 's#"(rtl|tb|tests|model)/#"$(SOURCE)/\1/#g' -e 's#"\+test=both_resets \+seed=2"#"+test=places"#' \
+	  -e 's#constraints/balaton_sgm_func.sdc#constraints/$(DESIGN)_func.sdc#' \
 	  -e 's#"\+test=#"+cases=$(SOURCE)/tests/cases +test=#' $(SOURCE)/design.json > $(BUILD)/design.json
 	grep -q '"top": "$(DESIGN)"' $(BUILD)/design.json
 	grep -q '+test=places"' $(BUILD)/design.json
+
+# Metal-only trial with the spare cells on the final database, judged by
+# signoff/balaton_sgm_w8_spare.toml. It is no part of the release, so
+# signoff-w8 and ci leave it out.
+SPARE := $(BUILD)/spare/final.odb
+SPARE_SPEF := $(BUILD)/spare/final_max.spef $(BUILD)/spare/final_nom.spef $(BUILD)/spare/final_min.spef
+SPARE_THREADS ?= 4
+
+.PHONY: spare-trial
+spare-trial: $(SPARE) $(SPARE_SPEF) $(BUILD)/spare/gds/$(DESIGN).gds
+
+$(SCRATCH)/spare.stamp: flow/spare_eco.tcl $(KIT) $(SDC) $(FINAL) $(BUILD)/fix/final_max.spef FORCE
+	$(call stamp,THREADS=$(SPARE_THREADS))
+
+$(SCRATCH)/spare_extract.stamp: flow/extract.tcl $(KIT) $(SPARE) FORCE
+	$(call stamp)
+
+$(SCRATCH)/spare_gds.stamp: flow/gds.py $(SPARE) FORCE
+	$(call stamp)
+
+$(SPARE): $(SCRATCH)/spare.stamp
+	@mkdir -p $(BUILD)/spare
+	@rm -f $(SPARE) $(BUILD)/spare/final.def
+	THREADS=$(SPARE_THREADS) BUILD_DIR=$(BUILD)/spare START=$(FINAL) START_SPEF=$(BUILD)/fix/final_max.spef \
+	  $(OPENROAD) flow/spare_eco.tcl > $(BUILD)/spare/spare_eco.log 2>&1 || { tail -20 $(BUILD)/spare/spare_eco.log; exit 1; }
+	@grep -E '^[0-9:]+ spare_eco:' $(BUILD)/spare/spare_eco.log
+
+# Parasitics at the three corners, one after the other
+$(SPARE_SPEF) &: $(SCRATCH)/spare_extract.stamp
+	@for rules in max nom min; do \
+	  RULES=$$rules DATABASE=$(SPARE) SPEF=$(BUILD)/spare/final_$$rules.spef THREADS=4 \
+	    $(OPENROAD) flow/extract.tcl > $(BUILD)/spare/extract_$$rules.log 2>&1 || { tail -5 $(BUILD)/spare/extract_$$rules.log; exit 1; }; \
+	  grep -E '^[0-9:]+ extract:' $(BUILD)/spare/extract_$$rules.log; \
+	done
+
+$(BUILD)/spare/gds/$(DESIGN).gds: $(SCRATCH)/spare_gds.stamp
+	@mkdir -p $(BUILD)/spare/gds
+	BUILD_DIR=$(BUILD)/spare DEF=$(BUILD)/spare/final.def $(PYTHON) flow/gds.py > $(BUILD)/spare/gds/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/spare/gds/gds.log; exit 1; }
+	@grep -E '^[0-9:]+ gds:' $(BUILD)/spare/gds/gds.log
 
 endif

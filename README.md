@@ -105,29 +105,31 @@ SRAM has only a typical view, so figures through it are estimates. Every
 figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
 --record` runs and the project's scripts on the same databases. They equal
 those of the first sign-offs of fix-2, eco1-d and eco2-a, and those of the
-sign-offs of run rel-1b (commit f021252), which add the density figures.
+sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures of its
+runs so far (w8-3 and the function checks on its copy), none of them from a
+sign-off run.
 
-| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) |
-| --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both |
-| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 |
-| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist |
-| Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized |
-| Cells moved | at most 200 a revision | - | 19 | 3 |
-| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns |
-| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns |
-| Slew, capacitance | Liberty and SDC limits | met | met | met |
-| Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) |
-| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b |
-| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) |
-| Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% |
-| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches |
+| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-3, commit 6d2fe0e; not signed off) |
+| --- | --- | --- | --- | --- | --- |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both | not run: no `make signoff-w8` has ended |
+| Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 | 1.0 (bench `test=workload` on the derivative's copy) |
+| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist | 11 cycles, RTL bench and synthesized netlist (`tb/gate`) |
+| Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized | 34,026 after synthesis (33,356 logic, sign-off's size check) against a plan of 36,000; 345 spare cells (1.01%) |
+| Cells moved | at most 200 a revision | - | 19 | 3 | - |
+| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | -0.058 ns at global route (one endpoint), not yet extracted |
+| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | met at global route (+0.079 ns at ff), not yet extracted |
+| Slew, capacitance | Liberty and SDC limits | met | met | met | not yet judged |
+| Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) | port registers 4.46 to 4.65 ns (pix_clk, mean 4.57) and 1.75 to 1.88 ns (hclk) at ss after the tree, placement parasitics |
+| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document; 4.67 ns for the derivative) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) | about 4.57 ns (mean flip-flop arrival after the tree, placement parasitics) |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | global route without overflow; detailed routing not finished |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b | not run |
+| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% | not run |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) | not run |
+| Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list | - |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um); 43.87% at global route |
+| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed | 1,415 1,415 1,415 1,414 1,414 on pix_clk, 118 on hclk, spares included; flush not run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches |
 
 ## Status
 

@@ -10,8 +10,9 @@ and costs are aggregated along four paths. The block is one flat level,
 `hclk` at 50 MHz, ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros (two line
 buffers, eight cost store) and about 36,000 cells. A derivative,
 `balaton_sgm_w8`, searches 8 disparities with six cost macros and carries
-revision 2's function in its RTL; it is built from the same sources and
-scripts (release 1.1, in progress, below).
+revision 2's function in its RTL. Its first synthesis measured 34,026
+cells, where the plan had estimated 36,000. It is built from the same
+sources and scripts (release 1.1, in progress, below).
 
 ![Routed layout](runs/route.png)
 

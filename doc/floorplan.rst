@@ -323,8 +323,8 @@ The width follows from the cell area measured at RTL freeze. The
 derivative's synthesis gives 34,026 cells and 289,281 um2. The trial run
 w8-t1 of the flow on that netlist measured 484,555 um2 of cells and taps
 after the clock tree stage, and in the base the area grew by 5.1% from the
-tree stage to the final database (run rel-1c's rebuild, 628,063 to
-659,815 um2). With about 3,600 um2 of spare cells and the 2,276,308 um2 of
+tree stage to the final database (628,063 um2 after the tree in the
+rebuild rel-1d, 659,815 um2 in fix-2's final database). With about 3,600 um2 of spare cells and the 2,276,308 um2 of
 eight macros, the block needs 2.789 mm2, which at 44% is a core of
 6.339 mm2. Over a height of 1694.56 um that is 3741 um, rounded up to
 8,139 sites, 3743.94 um. The core is 2.2 times as wide as it is tall.
@@ -390,9 +390,14 @@ the base. In the derivative the pixel-side registers of the register block
 gate about 2.7 mm from the clock pin. The first build (run w8-1) put a
 buffer on the gate's output for each late register, and with 22 of them the
 gate drove 27 pins and every one of them arrived 0.45 to 0.6 ns after the
-mean of 4.57 ns. A late register behind a clock gate now takes a clone of
-the gate beside it, fed from the gate's clock input, so the gate's own load
-does not grow.
+mean of 4.57 ns. Late registers behind a clock gate now share a clone of
+the gate, fed from the gate's clock input, so the gate's own load does not
+grow. A late register's buffer stands beside the register, far from the
+branch cell that feeds it, so the derivative takes the net for it 0.6 ns
+ahead of the mean rather than the base's 0.2 ns: from the chosen net to
+the register, the register block's flip-flops took 0.74 ns in run w8-2.
+After the tree of run w8-3 the ``pix_clk`` port registers arrived at 4.46
+to 4.65 ns and the ``hclk`` ones at 1.75 to 1.88 ns at ss.
 
 Spare cells
 ~~~~~~~~~~~

@@ -87,7 +87,15 @@ proc electrical_pins {report} {
 
 proc db_net_of {pin} {
   global block
-  set found [get_pins [string map {[ \\[ ] \\]} $pin]]
+
+  # Escape the brackets of the instance name alone, since a macro's bus pin
+  # (dout1[18]) is found only with its own brackets left as they are
+  set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
+  set found [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/$terminal"]
+  if {$found eq ""} {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  }
   if {$found eq ""} {
     error "fix: no pin $pin"
   }

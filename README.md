@@ -96,8 +96,14 @@ checks pass on the derivative's copy (12 bench runs, mutants 29 of 30 and
 18 of 20, 100% of lines and 98.76% of branches), the floorplan check passes
 after scan and global routing (43.87% at global route), and the global
 route of w8-3 has no overflow and half the share of detoured nets of
-release 1.0. No uninterrupted `make signoff-w8` has ended yet, so the
-derivative is not signed off.
+release 1.0. Run w8-3 was routed without violations and closed to +0.117 ns
+of setup and +0.101 ns of hold on its extraction; its last-violation stage
+stopped on a macro bus pin, was mended and was started again, and had not
+reached the final database when these figures were written. No
+uninterrupted `make signoff-w8` has ended yet, so the derivative is not
+signed off. The spare cells were used once in a metal-only trial on the
+routed database (run w8-spare-1 in `runs/runs.rst`): frozen, routing and
+equiv pass.
 
 ## Targets and results
 
@@ -110,19 +116,19 @@ sign-offs of run rel-1b (commit f021252), which add the density figures. The der
 runs so far (w8-3 and the function checks on its copy), none of them from a
 sign-off run.
 
-| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-3, commit 6d2fe0e; not signed off) |
+| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-3, not signed off) |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both | not run: no `make signoff-w8` has ended |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 | 1.0 (bench `test=workload` on the derivative's copy) |
 | Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist | 11 cycles, RTL bench and synthesized netlist (`tb/gate`) |
 | Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized | 34,026 after synthesis (33,356 logic, sign-off's size check) against a plan of 36,000; 345 spare cells (1.01%) |
 | Cells moved | at most 200 a revision | - | 19 | 3 | - |
-| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | -0.058 ns at global route (one endpoint), not yet extracted |
-| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | met at global route (+0.079 ns at ff), not yet extracted |
-| Slew, capacitance | Liberty and SDC limits | met | met | met | not yet judged |
+| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | +0.117 ns at ss on the closed database's extraction (close round 2); not yet from sign-off |
+| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | +0.101 ns at ff on the same extraction; not yet from sign-off |
+| Slew, capacitance | Liberty and SDC limits | met | met | met | 1 pin at closure (a line-buffer read output, 0.04 pF against 0.03), for the last-violation stage |
 | Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) | port registers 4.46 to 4.65 ns (pix_clk, mean 4.57) and 1.75 to 1.88 ns (hclk) at ss after the tree, placement parasitics |
 | Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document; 4.67 ns for the derivative) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) | about 4.57 ns (mean flip-flop arrival after the tree, placement parasitics) |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | global route without overflow; detailed routing not finished |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | global route without overflow; detailed routing 0 violations, antennas clean after closure |
 | DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b | not run |
 | Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% | not run |
 | Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) | not run |

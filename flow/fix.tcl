@@ -85,11 +85,10 @@ proc electrical_pins {report} {
   return $pins
 }
 
-proc db_net_of {pin} {
-  global block
-
-  # Escape the brackets of the instance name alone, since a macro's bus pin
-  # (dout1[18]) is found only with its own brackets left as they are
+# Find a pin in the timer. The brackets of the instance name are escaped
+# alone, since a macro's bus pin (dout1[18]) is found only with its own
+# brackets left as they are.
+proc timer_pin {pin} {
   set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
   set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
   set found [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/$terminal"]
@@ -99,6 +98,12 @@ proc db_net_of {pin} {
   if {$found eq ""} {
     error "fix: no pin $pin"
   }
+  return $found
+}
+
+proc db_net_of {pin} {
+  global block
+  set found [timer_pin $pin]
   set net [get_nets -of_objects $found]
   if {$net eq ""} {
     error "fix: $pin has no net"
@@ -446,7 +451,7 @@ dict for {name target} $targets {
   }
   # A clock net is one that the timer propagates a clock on
   set driver_pin [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  set clock [expr {[$net getSigType] eq "CLOCK" || [llength [get_property [get_pins [string map {[ \\[ ] \\]} $driver_pin]] clocks]]}]
+  set clock [expr {[$net getSigType] eq "CLOCK" || [llength [get_property [timer_pin $driver_pin] clocks]]}]
   set spacing [expr {$clock ? $clock_spacing : $signal_spacing}]
   set count [expr {$reason eq "antenna" ? 1 : max(1, int(ceil($total / $spacing)) - 1)}]
 

@@ -79,7 +79,11 @@ generator (`--window 8`), and every stage runs in a make of its own with
 w8-grt`). `make signoff-w8` builds it from an empty folder to GDS and views
 and runs the project's scripts and `signoff run signoff/balaton_sgm_w8.toml
 --record`. `make signoff` still builds release 1.0's three revisions, whose
-RTL, cases and patches are unchanged.
+RTL, cases and patches are unchanged. The scripts of the base's stages that
+the derivative changed were checked by a rebuild of the base (run base-w8,
+`runs/runs.rst`): its synthesized netlist and its databases from the
+floorplan through detailed routing are byte for byte release 1.0's; the
+closure and later stages of that rebuild had not ended at this commit.
 
 RTL freeze. The derivative's RTL (commit 20aa73b, `derivative/w8/rtl.patch`
 on revision 2) is frozen. Its synthesis measures 34,026 cells and

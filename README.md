@@ -242,7 +242,11 @@ It runs `signoff run signoff/balaton_sgm.toml --only
 lock,design,bench,mutants,coverage`, then synthesis, floorplan, power grid
 and global placement, the reset and latency scripts of `tb/gate` on the
 synthesized netlist, `signoff run --early` on the placed database, and the
-floorplan check. Every stage writes a database under `build/` and is redone
+floorplan check, and then the same for the derivative: its copy, its
+design and bench checks, its placement, gate-level reset and latency,
+early sign-off and floorplan check. A clean clone with an empty HOME passed
+it at commit 8a79529, in 54 minutes on a machine shared with three
+place-and-route runs; the derivative's part took 26 of them. Every stage writes a database under `build/` and is redone
 when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes
@@ -256,7 +260,8 @@ and corner after the tree and on the final database, `make picture` draws
 the final database, `make eco` builds both ECO revisions into `build/eco1`
 and `build/eco2` (ECO 1 at 6 threads and ECO 2 at 8, the counts of their
 signed-off runs; the base stages run at 8), and `make formal` runs the reset
-mutant proofs of the register block on the base and both revisions. `make
+mutant proofs of the register block on the base and both revisions and the
+proof of the cost store's mutant 100. `make
 signoff` builds the base and both revisions, and runs on each the scan,
 reset and latency scripts, the clock and floorplan checks and the whole
 `signoff run` (`make signoff-base`, `make signoff-eco1` and `make

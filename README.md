@@ -102,8 +102,10 @@ after scan and global routing (43.87% at global route), and the global
 route of w8-3 has no overflow and half the share of detoured nets of
 release 1.0. Run w8-3 was routed without violations and closed to +0.117 ns
 of setup and +0.101 ns of hold on its extraction; its last-violation stage
-stopped on a macro bus pin, was mended and was started again, and had not
-reached the final database when these figures were written. No
+stopped on a macro bus pin, was mended and was started again, put one
+buffer on that net and left no slew or capacitance violation, and its
+second pass found nothing to fix. Its stream-out, views and sign-off had
+not run when these figures were written. No
 uninterrupted `make signoff-w8` has ended yet, so the derivative is not
 signed off. The spare cells were used once in a metal-only trial on the
 routed database (run w8-spare-1 in `runs/runs.rst`): frozen, routing and
@@ -129,7 +131,7 @@ sign-off run.
 | Cells moved | at most 200 a revision | - | 19 | 3 | - |
 | Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | +0.117 ns at ss on the closed database's extraction (close round 2); not yet from sign-off |
 | Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | +0.101 ns at ff on the same extraction; not yet from sign-off |
-| Slew, capacitance | Liberty and SDC limits | met | met | met | 1 pin at closure (a line-buffer read output, 0.04 pF against 0.03), for the last-violation stage |
+| Slew, capacitance | Liberty and SDC limits | met | met | met | met after the last-violation stage (one buffer on a line-buffer read output at 0.04 pF against 0.03); not yet from sign-off |
 | Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) | port registers 4.46 to 4.65 ns (pix_clk, mean 4.57) and 1.75 to 1.88 ns (hclk) at ss after the tree, placement parasitics |
 | Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document; 4.67 ns for the derivative) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) | about 4.57 ns (mean flip-flop arrival after the tree, placement parasitics) |
 | Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | global route without overflow; detailed routing 0 violations, antennas clean after closure |

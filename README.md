@@ -104,8 +104,11 @@ release 1.0. Run w8-3 was routed without violations and closed to +0.117 ns
 of setup and +0.101 ns of hold on its extraction; its last-violation stage
 stopped on a macro bus pin, was mended and was started again, put one
 buffer on that net and left no slew or capacitance violation, and its
-second pass found nothing to fix. Its stream-out, views and sign-off had
-not run when these figures were written. No
+second pass found nothing to fix. Its final database stands at 43.89%
+utilization and passes the floorplan check (outline, channels, keep-outs,
+pins, layers, six chains holding all 7,191 scan flip-flops); its GDS was
+written, and its views, project scripts and sign-off were still running
+when these figures were written. No
 uninterrupted `make signoff-w8` has ended yet, so the derivative is not
 signed off. The spare cells were used once in a metal-only trial on the
 routed database (run w8-spare-1 in `runs/runs.rst`): frozen, routing and
@@ -139,7 +142,7 @@ sign-off run.
 | Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% | not run |
 | Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) | not run |
 | Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list | - |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um); 43.87% at global route |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um); 43.89% on the final database (floorplan check) |
 | Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed | 1,415 1,415 1,415 1,414 1,414 on pix_clk, 118 on hclk, spares included; flush not run |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches |

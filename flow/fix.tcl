@@ -28,6 +28,13 @@
 # fix/routed.odb. Antennas are then repaired in a session of its own
 # (flow/fix_antenna.tcl), and timing is judged and repaired by a closure
 # round on the new extraction.
+#
+# The stage also holds the specification's 150 ps for the slew at clock
+# pins at tt, which no earlier stage checks. In the derivative, two clones
+# of a clock gate that the port-register balance made (flow/cts.tcl) each
+# drove 14 or 15 registers of the register block directly, at 0.18 ns at
+# tt; each such net gets one clkbuf_16 beside its driver that takes all of
+# its loads.
 
 source flow/kit.tcl
 source flow/routing.tcl
@@ -134,6 +141,52 @@ foreach mode {shift func} {
   }
 }
 set slew_nets [dict size $targets]
+
+# Flip-flop clock pins whose slew at tt breaks the specification's 150 ps
+# for clock pins. No stage before this one holds that limit: the flow's
+# limits are the Liberty and SDC ones, which the slow corner binds. A clock
+# net with such a pin gets one buffer at its driver, which takes every load,
+# so that the pins see the buffer's slew and keep their arrivals alike. A
+# slew that the timer's report does not give fails the run.
+set clock_slew_limit 0.150
+set scene_keys(-scenes) typical
+set typical_scenes [sta::parse_scenes_or_all scene_keys]
+proc typical_slew {pin} {
+  global typical_scenes
+  set worst ""
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge $typical_scenes max 0 4]
+      if {![string is double -strict $value]} {
+        error "fix: no $edge slew at tt for [get_full_name $pin]: $value"
+      }
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "fix: no slew at tt for [get_full_name $pin]"
+  }
+  return $worst
+}
+set clock_slew_pins 0
+set clock_slew_report [open $out_dir/clock_slew.txt w]
+puts $clock_slew_report "Flip-flop clock pins over $clock_slew_limit ns of slew at tt (rise and fall, worst)"
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match *df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set slew [typical_slew $pin]
+  if {$slew <= $clock_slew_limit} continue
+  incr clock_slew_pins
+  puts $clock_slew_report [format "%-60s %.3f" [get_full_name $pin] $slew]
+  set net [db_net_of [get_full_name $pin]]
+  if {![dict exists $targets [$net getName]]} {
+    dict set targets [$net getName] [list clock_slew ""]
+  }
+}
+close $clock_slew_report
+set clock_slew_nets [expr {[dict size $targets] - $slew_nets}]
+progress "fix: $clock_slew_pins flip-flop clock pins over [expr {round($clock_slew_limit * 1000)}] ps at tt on $clock_slew_nets nets"
 
 # Antenna faults from the checker's report on the closed database, which
 # the closure stage writes: a net, then its pins, each with its layers and
@@ -453,14 +506,14 @@ dict for {name target} $targets {
   set driver_pin [string map {\\ ""} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set clock [expr {[$net getSigType] eq "CLOCK" || [llength [get_property [timer_pin $driver_pin] clocks]]}]
   set spacing [expr {$clock ? $clock_spacing : $signal_spacing}]
-  set count [expr {$reason eq "antenna" ? 1 : max(1, int(ceil($total / $spacing)) - 1)}]
+  set count [expr {$reason in {antenna clock_slew} ? 1 : max(1, int(ceil($total / $spacing)) - 1)}]
 
   # Buffer places: the point of the path nearest to each even share, moved
   # off any macro
   set samples [path_samples $path [expr {5.0 * $dbu}]]
   set places {}
   for {set index 1} {$index <= $count} {incr index} {
-    set wanted [expr {$total * $index / ($count + 1)}]
+    set wanted [expr {$reason eq "clock_slew" ? 0.0 : $total * $index / ($count + 1)}]
     set best ""
     set best_step inf
     foreach sample $samples {
@@ -498,7 +551,7 @@ dict for {name target} $targets {
     set branch [dict get $along $current]
     set stage 0
     foreach place $places {
-      if {[lindex $place 0] < $branch} {
+      if {[lindex $place 0] < $branch || $reason eq "clock_slew"} {
         incr stage
       }
     }
@@ -602,6 +655,8 @@ write_db $out_dir/routed.odb
 set summary [open $out_dir/fix.txt w]
 puts $summary [format "%-22s %d" electrical_pins $electrical]
 puts $summary [format "%-22s %d" electrical_nets $slew_nets]
+puts $summary [format "%-22s %d" clock_slew_pins $clock_slew_pins]
+puts $summary [format "%-22s %d" clock_slew_nets $clock_slew_nets]
 puts $summary [format "%-22s %d" antenna_nets_before $antenna_faults]
 puts $summary [format "%-22s %d" buffered_nets [dict size $targets]]
 puts $summary [format "%-22s %d" buffers [llength $new_buffers]]

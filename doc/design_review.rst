@@ -251,8 +251,9 @@ The plan's section on the window-of-8 derivative gave findings D1 to D4.
        1414, 1414 and 118 flip-flops, every scan flip-flop chained; with one
        spare's scan input tied before stitching, scan stitching stops, and
        with one taken out of its chain the check fails (spread 2). The
-       gate-level scan flush of the derivative's final netlist is not yet
-       run.
+       gate-level scan flush of the derivative's final netlist in run
+       w8-rel (``make signoff-w8``) shifted every bit through each of the
+       six chains, spares included, delayed by exactly the chain's length.
    * - D4
      - The plan gave 72,000 cells as the ceiling, but sign-off's size check
        allows 1.5 times the ``cells`` setting, 108,000.
@@ -262,3 +263,32 @@ The plan's section on the window-of-8 derivative gave findings D1 to D4.
      - sign-off's size check on the derivative's synthesis: 33,356 logic
        cells (34,018 in all, 7,118 registers) against at most 108,000, with
        the note that the design has 33,356 of the 72,000 cells planned
+
+Found on the derivative's own runs
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The port-register balance of the clock-tree stage hangs late
+       registers behind a clock gate on a clone of the gate. Two clones of
+       the register block's transfer gate each drove 14 or 15 registers
+       directly, and 29 flip-flop clock pins read 0.178 to 0.183 ns of
+       slew at tt against the specification's 150 ps. No stage checked
+       the limit at tt, so only sign-off saw it (run w8-3s).
+     - high
+     - The last-violation stage reads the slew at tt at every flip-flop
+       clock pin and gives a clock net with a pin over 150 ps one
+       ``clkbuf_16`` beside its driver that takes every load. The base
+       has no such pin, and its last-violation databases are unchanged
+       (run base-fix).
+     - sign-off's ``clocks`` check in run w8-rel; the stage's own report
+       ``fix/clock_slew.txt``, which listed the 29 pins on w8-3's closed
+       database and none after the edit

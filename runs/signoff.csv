@@ -41,3 +41,17 @@ balaton_sgm_eco2,setup_slack_ns,0.062588
 balaton_sgm_eco2,synth_cells,47385
 balaton_sgm_eco2,timed_endpoints,34515
 balaton_sgm_eco2,wire_length_um,3.74082e+06
+balaton_sgm_w8,bench_pixels_per_clock,1
+balaton_sgm_w8,cell_area_um2,443823
+balaton_sgm_w8,core_area_um2,6.34433e+06
+balaton_sgm_w8,die_area_um2,6.46054e+06
+balaton_sgm_w8,excepted_endpoints,90
+balaton_sgm_w8,exceptions,13
+balaton_sgm_w8,hold_slack_ns,0.098279
+balaton_sgm_w8,max_delays_ns,53.24
+balaton_sgm_w8,period_ns,12.12
+balaton_sgm_w8,power_mw,141.658
+balaton_sgm_w8,setup_slack_ns,0.117032
+balaton_sgm_w8,synth_cells,34018
+balaton_sgm_w8,timed_endpoints,30616
+balaton_sgm_w8,wire_length_um,2.57933e+06

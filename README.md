@@ -12,7 +12,7 @@ buffers, eight cost store) and about 36,000 cells. A derivative,
 `balaton_sgm_w8`, searches 8 disparities with six cost macros and carries
 revision 2's function in its RTL. Its first synthesis measured 34,026
 cells, where the plan had estimated 36,000. It is built from the same
-sources and scripts (release 1.1, in progress, below).
+sources and scripts (release 1.1, below).
 
 ![Routed layout](runs/route.png)
 
@@ -82,8 +82,10 @@ and runs the project's scripts and `signoff run signoff/balaton_sgm_w8.toml
 RTL, cases and patches are unchanged. The scripts of the base's stages that
 the derivative changed were checked by a rebuild of the base (run base-w8,
 `runs/runs.rst`): its synthesized netlist and its databases from the
-floorplan through detailed routing are byte for byte release 1.0's; the
-closure and later stages of that rebuild had not ended at this commit.
+floorplan through detailed routing are byte for byte release 1.0's, and
+the two scripts changed after it, the last-violation stage and the GDS
+writer, give release 1.0's last-violation databases byte for byte and its
+GDS alike apart from the dates in its headers (run base-fix).
 
 RTL freeze. The derivative's RTL (commit 20aa73b, `derivative/w8/rtl.patch`
 on revision 2) is frozen. Its synthesis measures 34,026 cells and
@@ -95,24 +97,25 @@ of 6,460,537 um2 (floorplan document, "Derivative of a window of 8"). The
 outline can join the derivative's locked limits as a goal on
 `die_area_um2`.
 
-Status of the derivative (runs w8-1 to w8-3, `runs/runs.rst`): the function
-checks pass on the derivative's copy (12 bench runs, mutants 29 of 30 and
-18 of 20, 100% of lines and 98.76% of branches), the floorplan check passes
-after scan and global routing (43.87% at global route), and the global
-route of w8-3 has no overflow and half the share of detoured nets of
-release 1.0. Run w8-3 was routed without violations and closed to +0.117 ns
-of setup and +0.101 ns of hold on its extraction; its last-violation stage
-stopped on a macro bus pin, was mended and was started again, put one
-buffer on that net and left no slew or capacitance violation, and its
-second pass found nothing to fix. Its final database stands at 43.89%
-utilization and passes the floorplan check (outline, channels, keep-outs,
-pins, layers, six chains holding all 7,191 scan flip-flops); its GDS was
-written, and its views, project scripts and sign-off were still running
-when these figures were written. No
-uninterrupted `make signoff-w8` has ended yet, so the derivative is not
-signed off. The spare cells were used once in a metal-only trial on the
-routed database (run w8-spare-1 in `runs/runs.rst`): frozen, routing and
-equiv pass.
+Status of the derivative: signed off in run w8-rel (`runs/runs.rst`,
+"Release run of 1.1"). One uninterrupted `make signoff-w8`, started from an
+empty build folder at 05:47 UTC on 26 December 2026 in the checkout at
+67c39bc, built the derivative to GDS and views, passed the project's
+gate-level reset, latency and scan flush on the final netlist, the clock
+check at three corners and the floorplan check, and ended SIGNOFF PASS for
+`balaton_sgm_w8` at 09:45 (29 passed; frozen, rebuilt, levels, faults and record
+not applicable; `runs/signoff.csv` holds its figures). Its stages read the build inputs of commit
+a7a85aa: sign-off of w8-3's final database (run w8-3s) had shown 29
+flip-flop clock pins at 0.18 ns of slew at tt against 150 ps (design
+review, W1), and the last-violation stage's script that holds that limit
+was committed while the run was in its closure rounds, before make reached
+that stage, whose stamp holds the new script's hash. No other build input
+differs between 67c39bc and a7a85aa. The base's last-violation databases
+are byte for byte release 1.0's with that script too (run base-fix).
+
+The spare cells were used in a metal-only trial on the final database of
+w8-rel (run w8-spare-2 in `runs/runs.rst`; not part of the release):
+its sign-off was still running at this commit.
 
 ## Targets and results
 
@@ -121,31 +124,31 @@ SRAM has only a typical view, so figures through it are estimates. Every
 figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
 --record` runs and the project's scripts on the same databases. They equal
 those of the first sign-offs of fix-2, eco1-d and eco2-a, and those of the
-sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures of its
-runs so far (w8-3 and the function checks on its copy), none of them from a
-sign-off run.
+sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures from its sign-off run
+w8-rel (`make signoff-w8`, stages at the build inputs of commit a7a85aa)
+and the project's scripts on the same database.
 
-| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-3, not signed off) |
+| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-rel, inputs of a7a85aa) |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both | not run: no `make signoff-w8` has ended |
+| Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both | PASS, 29 passed (frozen not applicable) |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 | 1.0 (bench `test=workload` on the derivative's copy) |
-| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist | 11 cycles, RTL bench and synthesized netlist (`tb/gate`) |
-| Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized | 34,026 after synthesis (33,356 logic, sign-off's size check) against a plan of 36,000; 345 spare cells (1.01%) |
+| Latency | constant, at most 12 cycles | 11 cycles, RTL and final netlist | 11, RTL and final netlist | 11, RTL and final netlist | 11 cycles, RTL and final netlist |
+| Cells | about 36,000 | 47,671 after synthesis (46,518 logic), as sign-off counts them | 47,380 after synthesis of the patched copy (46,235 logic); ECO: 364 added, 44 removed, 37 resized | 47,385 after synthesis of the patched copy (46,235 logic); ECO: 61 added, 6 removed, 8 resized | 34,018 after synthesis (33,356 logic), as sign-off counts them, against a plan of 36,000; 345 spare cells (1.01%) |
 | Cells moved | at most 200 a revision | - | 19 | 3 | - |
-| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | +0.117 ns at ss on the closed database's extraction (close round 2); not yet from sign-off |
-| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | +0.101 ns at ff on the same extraction; not yet from sign-off |
-| Slew, capacitance | Liberty and SDC limits | met | met | met | met after the last-violation stage (one buffer on a line-buffer read output at 0.04 pF against 0.03); not yet from sign-off |
-| Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) | port registers 4.46 to 4.65 ns (pix_clk, mean 4.57) and 1.75 to 1.88 ns (hclk) at ss after the tree, placement parasitics |
-| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document; 4.67 ns for the derivative) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) | about 4.57 ns (mean flip-flop arrival after the tree, placement parasitics) |
-| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | global route without overflow; detailed routing 0 violations, antennas clean after closure |
-| DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b | not run |
-| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% | not run |
-| Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) | not run |
+| Setup, all corners, both modes | met | +0.071 ns | +0.063 ns | +0.063 ns | +0.117 ns |
+| Hold, all corners, both modes | met | +0.101 ns | +0.101 ns | +0.097 ns | +0.098 ns |
+| Slew, capacitance | Liberty and SDC limits | met | met | met | met (29 clock pins at tt mended by the last-violation stage, design review W1) |
+| Clocks | port-register skew at most 0.5 ns (pix_clk) and 0.6 ns (hclk), clock slew under 150 ps at tt | met | met | met (hclk skew 0.566 ns at ss; slew 142 ps at tt) | met; `pix_clk` port registers 4.46 to 4.65 ns after the tree; clock slew 134 ps at tt |
+| Mean insertion delay, pix_clk, ss | under 5.09 ns (floorplan document; 4.67 ns for the derivative) | 4.259 ns | 4.275 ns (hclk 1.454) | 4.275 ns (hclk 1.452) | 4.317 ns (hclk 1.742), limit 4.673 ns |
+| Routing, antennas | clean | 0 router violations, 0 antenna faults | clean | clean | 0 router violations, 0 antenna faults |
+| DRC, LVS | clean | clean (kit deck, macros as black boxes); density rules met in rel-1b, li1 the densest at 56.0% against 60% | clean (same); li1 56.0% in rel-1b | clean (same); li1 56.0% in rel-1b | clean (kit deck, macros as black boxes); li1 the densest at 55.7% against 60% |
+| Power, IR drop | 5 mW per macro, 3% per rail | 181.6 mW at tt on the workload; 0.198% VPWR, 0.196% VGND | 182.02 mW; 0.198%, 0.196% | 182.02 mW; 0.198%, 0.196% | 141.66 mW at tt on the workload; 0.198% VPWR, 0.196% VGND |
+| Equivalence | proved | equiv and rtl pass | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass (patched RTL and synthesis) | equiv and rtl pass |
 | Frozen | ports, pins, pin order, outline, placement, clock tree | - | pass, against fix-2 with the run's except list | pass, against eco1-d with the run's except list | - |
-| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um); 43.89% on the final database (floorplan check) |
-| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed | 1,415 1,415 1,415 1,414 1,414 on pix_clk, 118 on hclk, spares included; flush not run |
+| Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um), 43.89% |
+| Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed | 1,415 1,415 1,415 1,414 1,414 on pix_clk, 118 on hclk, spares included, all flushed |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches (function run on the derivative's copy); pass in w8-rel |
 
 ## Status
 

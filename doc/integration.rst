@@ -557,8 +557,31 @@ window of 8").
 ``make signoff-w8`` writes the derivative's views into ``build/w8/views``,
 its layout into ``build/w8/gds/balaton_sgm_w8.gds`` and its scan chains into
 ``build/w8/scan/chains.txt``, with the same files as the base's under the
-derivative's name. The derivative is not yet signed off, and its views have
-not been written by a run that ended SIGNOFF PASS.
+derivative's name. Run w8-rel (one ``make signoff-w8`` from an empty build
+folder, stages at the build inputs of commit a7a85aa) wrote them and ended
+SIGNOFF PASS on the final database. Its figures for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (run w8-rel)
+   * - Mean insertion delay at ss, at the flip-flop and SRAM clock pins
+     - ``pix_clk`` 4.317 ns, ``hclk`` 1.742 ns (tt: 2.439 and 0.967 ns;
+       ff: 1.610 and 0.649 ns)
+   * - Setup and hold inside the block, all corners, both modes
+     - +0.117 ns and +0.098 ns
+   * - Power at tt on the workload
+     - 141.66 mW, the SRAMs from their typical view
+   * - IR drop, static, fed at the met5 supply pins
+     - 0.198% on ``VPWR``, 0.196% on ``VGND``
+   * - Scan chains
+     - 1415, 1415, 1415, 1414 and 1414 flip-flops on ``pix_clk``, 118 on
+       ``hclk``; the 345 spare cells' flip-flops are in them
+   * - Spare cells
+     - 345 in 34 clusters near the aggregator, winner, register block and
+       output stream, inputs tied to each cluster's own ``conb_1``, for
+       changes in metal
 
 Status
 ------
@@ -574,7 +597,8 @@ each. At commit f021252, ``make signoff`` in the same folder (run rel-1b)
 rewrote the views with the abstract described under "Outline and pins"
 (the other views unchanged) and ran sign-off again, with the kit's density
 rules added: SIGNOFF PASS on each revision. The sign-off pending list has no
-row.
+row. Release 1.1 adds the derivative ``balaton_sgm_w8``, signed off by run
+w8-rel; its views and layout are those of that run.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

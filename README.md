@@ -158,9 +158,16 @@ and again in rel-1b; `signoff/pending` has no row (the file was removed at
 rounds, then the last-violation stage and closure
 rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new
-sinks and moved cells listed in each configuration's except list.
+sinks and moved cells listed in each configuration's except list. The
+derivative `balaton_sgm_w8` (release 1.1), signed off in run w8-rel from
+an empty build folder, with the project's gate-level, clock and floorplan
+scripts passing on its final database.
 
-Open: no sign-off check. Outside sign-off: the SRAM has no slow or fast
+Open: no sign-off check. For release 1.1: the mutant-100 proof is run at
+the base's width only: the derivative's survivor 100 is not proved at its
+width of 8, though its cost store is the base's RTL unchanged; CI took
+1461 s (24 min) at the last landing, over its 20-minute aim, since the
+derivative's bench, placement and early sign-off were added to it. Outside sign-off: the SRAM has no slow or fast
 view in the kit, so timing, power and IR drop through the macros are
 estimates; the kit's density deck measures each layer over the whole block
 only (no windows, no minimum), so the top's fill must still hold the rules

@@ -55,3 +55,17 @@ balaton_sgm_w8,setup_slack_ns,0.117032
 balaton_sgm_w8,synth_cells,34018
 balaton_sgm_w8,timed_endpoints,30616
 balaton_sgm_w8,wire_length_um,2.57933e+06
+balaton_sgm_w8_spare,bench_pixels_per_clock,1
+balaton_sgm_w8_spare,cell_area_um2,443823
+balaton_sgm_w8_spare,core_area_um2,6.34433e+06
+balaton_sgm_w8_spare,die_area_um2,6.46054e+06
+balaton_sgm_w8_spare,excepted_endpoints,90
+balaton_sgm_w8_spare,exceptions,13
+balaton_sgm_w8_spare,hold_slack_ns,0.098279
+balaton_sgm_w8_spare,max_delays_ns,53.24
+balaton_sgm_w8_spare,period_ns,12.12
+balaton_sgm_w8_spare,power_mw,141.658
+balaton_sgm_w8_spare,setup_slack_ns,0.117032
+balaton_sgm_w8_spare,synth_cells,34018
+balaton_sgm_w8_spare,timed_endpoints,30616
+balaton_sgm_w8_spare,wire_length_um,2.57936e+06

@@ -114,8 +114,11 @@ differs between 67c39bc and a7a85aa. The base's last-violation databases
 are byte for byte release 1.0's with that script too (run base-fix).
 
 The spare cells were used in a metal-only trial on the final database of
-w8-rel (run w8-spare-2 in `runs/runs.rst`; not part of the release):
-its sign-off was still running at this commit.
+w8-rel (run w8-spare-2 in `runs/runs.rst`; not part of the release): one
+register-block gate rebuilt from a cluster's NAND2, NOR2 and inverter, 7
+nets routed again, no cell added, moved or resized; `signoff run
+signoff/balaton_sgm_w8_spare.toml --record` ended SIGNOFF PASS (30 passed,
+frozen keeping base layers, pins, outline and placement).
 
 ## Targets and results
 
@@ -167,7 +170,12 @@ Open: no sign-off check. For release 1.1: the mutant-100 proof is run at
 the base's width only: the derivative's survivor 100 is not proved at its
 width of 8, though its cost store is the base's RTL unchanged; CI took
 1461 s (24 min) at the last landing, over its 20-minute aim, since the
-derivative's bench, placement and early sign-off were added to it. Outside sign-off: the SRAM has no slow or fast
+derivative's bench, placement and early sign-off were added to it. For
+release 1.0's record: the worst-path excerpts of eco2-a are not yet in
+`runs/paths/` (the base's and ECO 1's are), and ECO 2's last-violation
+stage has not been rerun with the newest `flow/fix.tcl` (the base's two
+passes and ECO 1's were, byte for byte release 1.0's); rel-1d's ECO 2
+stages were still to run at this commit. Outside sign-off: the SRAM has no slow or fast
 view in the kit, so timing, power and IR drop through the macros are
 estimates; the kit's density deck measures each layer over the whole block
 only (no windows, no minimum), so the top's fill must still hold the rules

@@ -269,7 +269,8 @@ floorplan check, and then the same for the derivative: its copy, its
 design and bench checks, its placement, gate-level reset and latency,
 early sign-off and floorplan check. A clean clone with an empty HOME passed
 it at commit 8a79529, in 54 minutes on a machine shared with three
-place-and-route runs; the derivative's part took 26 of them. Every stage writes a database under `build/` and is redone
+place-and-route runs (the derivative's part took 26 of them); CI's own run
+at the last landing (commit 67c39bc) took 1461 s. Every stage writes a database under `build/` and is redone
 when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes

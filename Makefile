@@ -395,15 +395,28 @@ check-floorplan: $(PLACED)
 signoff-early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED)
 
-# What CI runs on every landing: the base's function and the derivative's
-# bench, then each design placed without timing weights, its gate-level
-# reset and latency, its early sign-off and its floorplan check
+# What CI runs on every landing, as two chains side by side: the base's
+# function, then the derivative's sources and bench, and for each design its
+# placement without timing weights, gate-level reset and latency, early
+# sign-off and floorplan check. The chains share no build folder, and each
+# line of their output starts with the chain's name.
+.PHONY: ci-base ci-w8
 ci:
+	@set -o pipefail; \
+	$(MAKE) --no-print-directory ci-base 2>&1 | sed -u 's/^/base | /' & base=$$!; \
+	$(MAKE) --no-print-directory ci-w8 2>&1 | sed -u 's/^/w8   | /' & w8=$$!; \
+	wait $$base; base_status=$$?; echo "ci: base chain ended with status $$base_status after $$SECONDS s"; \
+	wait $$w8; w8_status=$$?; echo "ci: derivative chain ended with status $$w8_status after $$SECONDS s"; \
+	[ $$base_status -eq 0 ] && [ $$w8_status -eq 0 ]
+
+ci-base:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) place TIMING_DRIVEN=0
 	$(MAKE) gate-synth
 	$(MAKE) signoff-early TIMING_DRIVEN=0
 	$(MAKE) check-floorplan TIMING_DRIVEN=0
+
+ci-w8:
 	$(MAKE) w8-src
 	signoff run signoff/balaton_sgm_w8.toml --only design,bench
 	$(MAKE) w8-place TIMING_DRIVEN=0

@@ -261,16 +261,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/balaton_sgm.toml --only
+It runs two chains side by side, each line of output marked with its
+chain. The base's chain runs `signoff run signoff/balaton_sgm.toml --only
 lock,design,bench,mutants,coverage`, then synthesis, floorplan, power grid
 and global placement, the reset and latency scripts of `tb/gate` on the
 synthesized netlist, `signoff run --early` on the placed database, and the
-floorplan check, and then the same for the derivative: its copy, its
-design and bench checks, its placement, gate-level reset and latency,
-early sign-off and floorplan check. A clean clone with an empty HOME passed
-it at commit 8a79529, in 54 minutes on a machine shared with three
-place-and-route runs (the derivative's part took 26 of them); CI's own run
-at the last landing (commit 67c39bc) took 1461 s. Every stage writes a database under `build/` and is redone
+floorplan check. The derivative's chain makes its copy of the sources, runs
+its design and bench checks, and then the same placement, gate-level,
+early sign-off and floorplan steps. The chains share no build folder, and
+`make ci` fails if either does. Run serially, CI took 1461 s and 1393 s at
+the last two landings (commits 67c39bc and 35c874b). With the chains side
+by side, a clean clone with an empty HOME passed in 1071 s at 4 threads
+a chain (THREADS=4; CI runs at the flow's 8), on a machine shared with two
+place-and-route runs at 8 threads each. Every stage writes a database under `build/` and is redone
 when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes

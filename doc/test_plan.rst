@@ -178,7 +178,8 @@ are listed below by their number in ``mutants/mutants.csv``.
      - proved equal to the RTL at the ports of ``sgm_regs``
    * - 100
      - ``u_aggregator.u_cost_store.s8_write`` is stuck at 1
-     - proved equal to the RTL in every word that a path reads
+     - proved equal to the RTL in every word that a path reads, in the base
+       and in the derivative
 
 The bench already has twelve runs, the most that sign-off accepts, and no
 run was added for these mutants. Because sign-off does not read the proofs
@@ -286,11 +287,12 @@ pins. Its read guard drops every read of the column in the write-back
 register, so port 1 never reads the address that port 0 writes. It differs
 from the RTL in two ways, and neither reaches an output.
 
-- All eight cost-store banks write the word in the write-back register to its
-  column in every cycle. The memory already holds that word, except when a
-  pixel reset comes between the load of the register and the write. The next
-  stripe starts its upper paths afresh in its first output row (input row 4),
-  and that row rewrites every output column before the next row reads it.
+- Every cost-store bank (eight in the base, six in the derivative) writes the
+  word in the write-back register to its column in every cycle. The memory
+  already holds that word, except when a pixel reset comes between the load
+  of the register and the write. The next stripe starts its upper paths
+  afresh in its first output row (input row 4), and that row rewrites every
+  output column before the next row reads it.
 - A read of the column in the write-back register is dropped when no write
   is pending. Within a row, that column lies behind the column being read.
   At the start of a row it is still column X-3 of the row above, until the
@@ -305,7 +307,8 @@ from the RTL in two ways, and neither reaches an output.
 It writes the original and the mutant as renamed copies of
 ``rtl/sgm_cost_store.sv``, the mutant with ``s8_write`` tied to 1 (in reset
 too), and places both in ``tests/formal/cost_store_pair.sv``, which takes the
-place of ``sgm_cost_store``. Each of the sixteen macros is modeled by
+place of ``sgm_cost_store``. Each macro of both stores (sixteen in the base,
+twelve in the derivative) is modeled by
 ``tests/formal/cost_store_sram_model.sv``. The model has the timing of the
 bench model (both ports latched at the rising edge, written and read in the
 low phase) but keeps only the word at a tracked column, which the solver
@@ -381,49 +384,121 @@ would read its neighbor word at every beat, the access-order step must fail,
 which shows that the exemption carries the proof. A mutant with ``s8_write``
 stuck at 0 must fail the data step, and the unchanged copy must pass both
 steps. The run with every tag flagged and the run without the exemption
-search for a failure with ``abc pdr``, without the invariants. A failure counts only where it is expected, at the path stand-in
-or in the data checks. Run it from the root of the repository::
+search for a failure with ``abc pdr``, without the invariants. A failure
+counts only where it is expected, at the path stand-in or in the data checks.
+
+The harness takes its widths from ``sgm_pkg`` of the sources that it is
+given, as the testbench does, so one set of files proves the base at a window
+of 12 and the derivative at 8. The pair, both miters and both sets of checks
+import the package. The stored path words are ``DISPARITIES`` x
+``PATH_BITS`` bits (84 or 56), the costs ``DISPARITIES`` x ``COST_BITS``
+bits, and the macro vectors of the data checks have ``STORE_MACROS`` entries
+(8 or 6). The script reads the same package to join the macros of both stores
+to the checks. Nothing else in the harness depends on the window. The ghost
+record of the access-order checks holds a column, row flags and the stripe
+width, and its field positions (``LAST`` = 12, for example) are bit positions
+in that record. The first output column, the shortest line of 16 columns, the
+first output row and the 10 ``pix_clk`` cycles from a pass of the tracked
+column to its write follow from the pipeline, which the derivative keeps. At
+the base's width the harness elaborates to the same design as before it took
+its widths from the package, apart from the names of internal signals.
+
+One change is not a width follow-up. The derivative carries the edge-aware
+penalty of revision 1, so its ``sgm_aggregator`` has the input ``s3_edge``.
+Where the aggregator declares it, the script defines ``AGGREGATOR_EDGE`` and
+the access-order miter drives the input freely. The flag only halves P2 at
+the paths, which the stand-in ignores, so a free flag takes nothing from the
+proof. The outputs that revision 2 adds to the aggregator are left open. The
+assumptions and checks are the same at both widths.
+
+Run it from the root of the repository::
 
     python3 tests/formal/prove_cost_store_mutant.py --work DIR
 
+For the derivative, build its copy first and give the script the copy's RTL
+folder with ``--rtl``, which defaults to the repository's ``rtl/``::
+
+    make w8-src
+    python3 tests/formal/prove_cost_store_mutant.py --rtl build/w8/src/rtl --work DIR
+
+With ``make BUILD=OTHER w8-src`` the copy is in ``OTHER/w8/src``.
+
 The work folder defaults to ``$BUILD_DIR/formal_cost_store`` and is emptied
-first. The script runs three proofs side by side (``--jobs``), prints each
-result and exits non-zero if any run does not end as expected. The whole run
-took 5 minutes 22 seconds and gave these results:
+first. The script prints the window and the macro count that it found, runs
+three proofs side by side (``--jobs``), prints each result and exits non-zero
+if any run does not end as expected. Both runs below used ``--jobs 3`` on a
+machine shared with two place-and-route runs, so their times are only a
+guide. The base's whole run took 5 minutes 9 seconds and the derivative's 9
+minutes 36 seconds. The longest proof, the derivative's access order with
+mutant 100, needs about 10 minutes against the limit of 30 minutes for each
+proof (``--timeout``).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
+     - Expected
+     - Base, window of 12
+     - Time
+     - Derivative, window of 8
      - Time
    * - every tagged word flagged, mutant 100
-     - FAIL as expected, a path reads a tagged word at step 211
-     - 164 s
+     - FAIL, a path reads a tagged word
+     - FAIL at step 261
+     - 179 s
+     - FAIL at step 203
+     - 101 s
    * - access order, mutant 100
      - PASS
-     - 238 s
+     - PASS
+     - 246 s
+     - PASS
+     - 573 s
    * - data, mutant 100
      - PASS
-     - 41 s
+     - PASS
+     - 36 s
+     - PASS
+     - 17 s
    * - access order, unchanged copy
      - PASS
-     - 277 s
+     - PASS
+     - 271 s
+     - PASS
+     - 311 s
    * - data, unchanged copy
      - PASS
-     - 24 s
+     - PASS
+     - 23 s
+     - PASS
+     - 14 s
    * - data, ``s8_write`` stuck at 0
-     - FAIL as expected, the tracked words differ while clean, at step 5
-     - 5 s
+     - FAIL, the tracked words differ while clean
+     - FAIL at step 5
+     - 4 s
+     - FAIL at step 5
+     - 3 s
    * - access order without the fresh exemption, mutant 100
-     - FAIL as expected, a path reads a word that was not read clean, at
-       step 201
-     - 68 s
+     - FAIL, a path reads a word that was not read clean
+     - FAIL at step 203
+     - 69 s
+     - FAIL at step 199
+     - 369 s
 
-The pair and the checks are written for the base's window of 12 positions
-and its eight cost macros. ``make formal`` does not run this proof, and
-sign-off's ``mutants`` check does not read it, so mutant 100 stays a survivor
-in the sign-off figures.
+Every failure above is at the expected check: the path stand-in, or the data
+invariant that compares the tracked words while they are clean. The two runs
+with ``abc pdr`` report the first failing trace that they find, not the
+shortest, so their step changes from run to run of the same files. The
+base's run recorded here before the harness took its widths from the package
+failed at steps 211 and 201 and took 5 minutes 22 seconds in all, and a
+repeat of those two runs with that harness failed at steps 199 and 189. A run
+of both designs before the one in the table, whose script lacked only the
+check for missing source files, failed at steps 197 and 213 on the base and
+381 and 213 on the derivative.
+
+``make formal`` runs this proof on the base and on the derivative's copy.
+Sign-off's ``mutants`` check does not read it, so mutant 100 stays a
+survivor in the sign-off figures of both designs.
 
 Later revisions
 ---------------
@@ -629,11 +704,12 @@ list as above.
 The survivors are mutant 1, the first stage of the status synchronizer
 without reset, 93, ``taken_ack`` without reset, and 100, the cost store's
 write-back stuck at 1. They are the base's survivors 0, 93 and 100, for
-which the sections above give the reasons. Their proofs were run on the base
-and the revisions, not on the derivative's copy. Two branches are not
-reached: the ``test_mode`` arm of ``sgm_reset_sync``, since every run holds
-``test_mode`` at 0, and the line-length error arm of the column count in
-``sgm_stream_in``.
+which the sections above give the reasons. The proofs of the reset mutants
+were run on the base and the revisions, not on the derivative's copy. The
+proof of mutant 100 was run on the base and on the derivative's copy. Two
+branches are not reached: the ``test_mode`` arm of ``sgm_reset_sync``, since
+every run holds ``test_mode`` at 0, and the line-length error arm of the
+column count in ``sgm_stream_in``.
 
 In a first run of the derivative's mutants, mutant 30 (``m_dsp_tuser``
 without reset) survived, because the bench checked ``m_dsp_tlast`` and

@@ -1,39 +1,39 @@
 // Data checks of the cost-store proof
 
   // The proof script joins these wires to the stores' and macros' own
-  // registers, eight macros to a vector
-  wire [255:0] gold_word;
-  wire [255:0] mutant_word;
-  wire [255:0] gold_tracked;
-  wire [255:0] mutant_tracked;
-  wire [255:0] gold_data0;
-  wire [255:0] mutant_data0;
-  wire [71:0]  gold_address0;
-  wire [71:0]  mutant_address0;
-  wire [7:0]   gold_select0;
-  wire [7:0]   mutant_select0;
-  wire [7:0]   gold_write0;
-  wire [7:0]   mutant_write0;
-  wire [83:0]  gold_up_pending;
-  wire [83:0]  mutant_up_pending;
-  wire [83:0]  gold_upper_left_pending_0;
-  wire [83:0]  mutant_upper_left_pending_0;
-  wire [83:0]  gold_upper_left_pending_1;
-  wire [83:0]  mutant_upper_left_pending_1;
+  // registers, all macros in one vector
+  wire [WORD_BITS-1:0]      gold_word;
+  wire [WORD_BITS-1:0]      mutant_word;
+  wire [WORD_BITS-1:0]      gold_tracked;
+  wire [WORD_BITS-1:0]      mutant_tracked;
+  wire [WORD_BITS-1:0]      gold_data0;
+  wire [WORD_BITS-1:0]      mutant_data0;
+  wire [9*STORE_MACROS-1:0] gold_address0;
+  wire [9*STORE_MACROS-1:0] mutant_address0;
+  wire [STORE_MACROS-1:0]   gold_select0;
+  wire [STORE_MACROS-1:0]   mutant_select0;
+  wire [STORE_MACROS-1:0]   gold_write0;
+  wire [STORE_MACROS-1:0]   mutant_write0;
+  wire [PATH_WORD-1:0]      gold_up_pending;
+  wire [PATH_WORD-1:0]      mutant_up_pending;
+  wire [PATH_WORD-1:0]      gold_upper_left_pending_0;
+  wire [PATH_WORD-1:0]      mutant_upper_left_pending_0;
+  wire [PATH_WORD-1:0]      gold_upper_left_pending_1;
+  wire [PATH_WORD-1:0]      mutant_upper_left_pending_1;
 
   // compare tagged words that both stores read clean
-  assign s5_upper_left = upper_left_tag && upper_left_ok ? gold_upper_left ^ mutant_upper_left : 84'd0;
-  assign s5_up = up_tag && up_ok ? gold_up ^ mutant_up : 84'd0;
-  assign s5_upper_right = upper_right_tag && upper_right_ok ? gold_upper_right ^ mutant_upper_right : 84'd0;
+  assign s5_upper_left = upper_left_tag && upper_left_ok ? gold_upper_left ^ mutant_upper_left : '0;
+  assign s5_up = up_tag && up_ok ? gold_up ^ mutant_up : '0;
+  assign s5_upper_right = upper_right_tag && upper_right_ok ? gold_upper_right ^ mutant_upper_right : '0;
 
   // Take the tracked word as it stands once the write latched at the last
   // rising edge is done
-  wire [255:0] gold_settled;
-  wire [255:0] mutant_settled;
+  wire [WORD_BITS-1:0]      gold_settled;
+  wire [WORD_BITS-1:0]      mutant_settled;
 
   genvar bank;
   generate
-    for (bank = 0; bank < 8; bank = bank + 1) begin : g_settled
+    for (bank = 0; bank < STORE_MACROS; bank = bank + 1) begin : g_settled
       assign gold_settled[bank*32 +: 32] =
         gold_select0[bank] && gold_write0[bank] && gold_address0[bank*9 +: 9] == tracked_address
         ? gold_data0[bank*32 +: 32] : gold_tracked[bank*32 +: 32];

@@ -1,22 +1,24 @@
 // Cost-store mutant miter on free controls
 
+import sgm_pkg::*;
+
 module cost_store_data_miter (
-  input         pix_clk,
-  input         rst_n,
-  input         s2_valid,
-  input  [8:0]  s2_col,
-  input         s4_valid,
-  input         s7_out,
-  input  [8:0]  s7_col,
-  input  [83:0] s7_upper_left,
-  input  [83:0] s7_up,
-  input  [83:0] s7_upper_right
+  input                              pix_clk,
+  input                              rst_n,
+  input                              s2_valid,
+  input  [8:0]                       s2_col,
+  input                              s4_valid,
+  input                              s7_out,
+  input  [8:0]                       s7_col,
+  input  [DISPARITIES*PATH_BITS-1:0] s7_upper_left,
+  input  [DISPARITIES*PATH_BITS-1:0] s7_up,
+  input  [DISPARITIES*PATH_BITS-1:0] s7_upper_right
 );
 
   // pick the tracked column and hold it
   (* keep *) wire [8:0] tracked_address = $anyconst;
 
-  wire [83:0] upper_left_difference, up_difference, upper_right_difference;
+  wire [DISPARITIES*PATH_BITS-1:0] upper_left_difference, up_difference, upper_right_difference;
 
   sgm_cost_store u_cost_store (
     .pix_clk (pix_clk), .rst_n (rst_n), .scan_en (1'b0),
@@ -48,9 +50,9 @@ module cost_store_data_miter (
 
   // compare the tagged words that both stores read clean
   always @* begin
-    assert (upper_left_difference == 84'd0);
-    assert (up_difference == 84'd0);
-    assert (upper_right_difference == 84'd0);
+    assert (upper_left_difference == '0);
+    assert (up_difference == '0);
+    assert (upper_right_difference == '0);
   end
 
 endmodule

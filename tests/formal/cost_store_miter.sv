@@ -1,23 +1,28 @@
 // Cost-store mutant miter on the pixel pipeline
 
+import sgm_pkg::*;
+
 module cost_store_miter (
-  input         pix_clk,
-  input         pix_rst_n,
-  input  [15:0] s_pix_tdata,
-  input         s_pix_tvalid,
-  input         s_pix_tlast,
-  input  [1:0]  s_pix_tuser,
-  input  [4:0]  s5_base,
-  input         s5_row_valid,
-  input         s5_up_valid,
-  input  [2:0]  s5_shift_left,
-  input  [2:0]  s5_shift_ul,
-  input  [2:0]  s5_shift_u,
-  input  [2:0]  s5_shift_ur,
-  input  [59:0] s6_cost,
-  input  [6:0]  cfg_p1,
-  input  [6:0]  cfg_p2,
-  input  [7:0]  cfg_uniqueness
+  input                              pix_clk,
+  input                              pix_rst_n,
+  input  [15:0]                      s_pix_tdata,
+  input                              s_pix_tvalid,
+  input                              s_pix_tlast,
+  input  [1:0]                       s_pix_tuser,
+  input  [4:0]                       s5_base,
+  input                              s5_row_valid,
+  input                              s5_up_valid,
+  input  [2:0]                       s5_shift_left,
+  input  [2:0]                       s5_shift_ul,
+  input  [2:0]                       s5_shift_u,
+  input  [2:0]                       s5_shift_ur,
+  input  [DISPARITIES*COST_BITS-1:0] s6_cost,
+`ifdef AGGREGATOR_EDGE
+  input                              s3_edge,
+`endif
+  input  [6:0]                       cfg_p1,
+  input  [6:0]                       cfg_p2,
+  input  [7:0]                       cfg_uniqueness
 );
 
   // pick the tracked column and hold it
@@ -70,6 +75,10 @@ module cost_store_miter (
     .s5_shift_left (s5_shift_left), .s5_shift_ul (s5_shift_ul),
     .s5_shift_u (s5_shift_u), .s5_shift_ur (s5_shift_ur),
     .s6_cost (s6_cost), .cfg_p1 (cfg_p1), .cfg_p2 (cfg_p2), .cfg_uniqueness (cfg_uniqueness),
+`ifdef AGGREGATOR_EDGE
+    // The edge flag only halves P2 at the paths, which the stand-in ignores
+    .s3_edge (s3_edge),
+`endif
     .m_dsp_tdata (m_dsp_tdata), .m_dsp_tvalid (m_dsp_tvalid),
     .m_dsp_tlast (m_dsp_tlast), .m_dsp_tuser (m_dsp_tuser)
   );

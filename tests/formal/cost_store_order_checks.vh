@@ -47,14 +47,14 @@
 
 `ifdef COST_STORE_REACH
   // flag every tagged word, so that a path that reads one fails
-  assign s5_upper_left = {84{upper_left_tag}};
-  assign s5_up = {84{up_tag}};
-  assign s5_upper_right = {84{upper_right_tag}};
+  assign s5_upper_left = {PATH_WORD{upper_left_tag}};
+  assign s5_up = {PATH_WORD{up_tag}};
+  assign s5_upper_right = {PATH_WORD{upper_right_tag}};
 `else
   // flag a tagged word that was not read clean by both stores
-  assign s5_upper_left = {84{upper_left_tag && !upper_left_ok}};
-  assign s5_up = {84{up_tag && !up_ok}};
-  assign s5_upper_right = {84{upper_right_tag && !upper_right_ok}};
+  assign s5_upper_left = {PATH_WORD{upper_left_tag && !upper_left_ok}};
+  assign s5_up = {PATH_WORD{up_tag && !up_ok}};
+  assign s5_upper_right = {PATH_WORD{upper_right_tag && !upper_right_ok}};
 `endif
 
   // Ghost record of each accepted beat: column, late row (row 5 on), output

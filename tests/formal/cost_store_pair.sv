@@ -1,24 +1,30 @@
 // Original and mutant cost store side by side
 
+import sgm_pkg::*;
+
 module sgm_cost_store (
-  input         pix_clk,
-  input         rst_n,
-  input         scan_en,
-  input         s2_valid,
-  input  [8:0]  s2_col,
-  input         s4_valid,
-  output [83:0] s5_upper_left,
-  output [83:0] s5_up,
-  output [83:0] s5_upper_right,
-  input         s7_out,
-  input  [8:0]  s7_col,
-  input  [83:0] s7_upper_left,
-  input  [83:0] s7_up,
-  input  [83:0] s7_upper_right
+  input                               pix_clk,
+  input                               rst_n,
+  input                               scan_en,
+  input                               s2_valid,
+  input  [8:0]                        s2_col,
+  input                               s4_valid,
+  output [DISPARITIES*PATH_BITS-1:0]  s5_upper_left,
+  output [DISPARITIES*PATH_BITS-1:0]  s5_up,
+  output [DISPARITIES*PATH_BITS-1:0]  s5_upper_right,
+  input                               s7_out,
+  input  [8:0]                        s7_col,
+  input  [DISPARITIES*PATH_BITS-1:0]  s7_upper_left,
+  input  [DISPARITIES*PATH_BITS-1:0]  s7_up,
+  input  [DISPARITIES*PATH_BITS-1:0]  s7_upper_right
 );
 
-  wire [83:0] gold_upper_left, gold_up, gold_upper_right;
-  wire [83:0] mutant_upper_left, mutant_up, mutant_upper_right;
+  // widths of the package's window and macro count
+  localparam int PATH_WORD = DISPARITIES * PATH_BITS;
+  localparam int WORD_BITS = 32 * STORE_MACROS;
+
+  wire [PATH_WORD-1:0] gold_upper_left, gold_up, gold_upper_right;
+  wire [PATH_WORD-1:0] mutant_upper_left, mutant_up, mutant_upper_right;
 
   sgm_cost_store_gold u_gold (
     .pix_clk (pix_clk), .rst_n (rst_n), .scan_en (scan_en),

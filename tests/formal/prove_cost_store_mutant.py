@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -50,6 +51,24 @@ ENGINES = {
 }
 
 
+def package_values(rtl):
+    text = (rtl / "sgm_pkg.sv").read_text()
+    values = {}
+
+    # Evaluate the integer parameters in order, so that the widths follow the package
+    for name, expression in re.findall(r"localparam int (\w+) = ([^;]+);", text):
+        values[name] = eval(expression.replace("/", "//"), {"__builtins__": {}}, dict(values))
+    for name in ("DISPARITIES", "PATH_BITS", "STORE_MACROS"):
+        if name not in values:
+            raise SystemExit(f"FAIL: {name} not found in {rtl / 'sgm_pkg.sv'}")
+    return values
+
+
+def aggregator_has_edge(rtl):
+    text = (rtl / "sgm_aggregator.sv").read_text()
+    return re.search(r"^\s*input\s+logic\s+s3_edge\b", text, re.M) is not None
+
+
 def replace_once(text, old, new, what):
     count = text.count(old)
     if count != 1:
@@ -57,8 +76,8 @@ def replace_once(text, old, new, what):
     return text.replace(old, new)
 
 
-def store_source(name, change):
-    text = (ROOT / "rtl/sgm_cost_store.sv").read_text()
+def store_source(rtl, name, change):
+    text = (rtl / "sgm_cost_store.sv").read_text()
     text = replace_once(text, "module sgm_cost_store\n", f"module {name}\n", "sgm_cost_store header")
 
     # Hold the write-back flag at a constant, in reset too
@@ -85,14 +104,14 @@ def join(target, source):
             f"connect -nounset -set {target} join_source_{target}"]
 
 
-def join_lines(checks, pair):
+def join_lines(checks, pair, macros):
     lines = []
 
-    # one tracked address for the pair and all sixteen macros
+    # one tracked address for the pair and every macro of both stores
     lines.append(f"rename {pair}.tracked_address join_tracked")
     lines.append("connect -nounset -set join_tracked tracked_address")
     for copy in ("gold", "mutant"):
-        for bank in range(8):
+        for bank in range(macros):
             name = f"join_tracked_{copy}_{bank}"
             lines.append(f"rename {pair}.u_{copy}.g_bank[{bank}].u_bank.u_macro.tracked_address {name}")
             lines.append(f"connect -nounset -set {name} tracked_address")
@@ -122,7 +141,7 @@ def join_lines(checks, pair):
             for field, width, probe in (("tracked_word", 32, "tracked"), ("data0", 32, "data0"),
                                         ("address0", 9, "address0"), ("select0", 1, "select0"),
                                         ("write0", 1, "write0")):
-                for bank in range(8):
+                for bank in range(macros):
                     slices.append((f"{copy}_{probe}", bank * width, width,
                                    f"u_{copy}.g_bank[{bank}].u_bank.u_macro.{field}"))
 
@@ -145,18 +164,19 @@ def join_lines(checks, pair):
     return lines
 
 
-def write_job(work, step, checks, change):
+def write_job(work, rtl, macros, step, checks, change):
     name = f"{step}_{change}"
     job = work / name
     job.mkdir(parents=True)
-    (job / "sgm_cost_store_gold.sv").write_text(store_source("sgm_cost_store_gold", "none"))
-    (job / "sgm_cost_store_mutant.sv").write_text(store_source("sgm_cost_store_mutant", change))
+    (job / "sgm_cost_store_gold.sv").write_text(store_source(rtl, "sgm_cost_store_gold", "none"))
+    (job / "sgm_cost_store_mutant.sv").write_text(store_source(rtl, "sgm_cost_store_mutant", change))
     (job / "cost_store_path_stub.sv").write_text(path_stub_source(step))
     shutil.copy(HERE / f"cost_store_{checks}_checks.vh", job / "cost_store_checks.vh")
 
     top = "cost_store_miter" if checks == "order" else "cost_store_data_miter"
     pair = "u_aggregator.u_cost_store" if checks == "order" else "u_cost_store"
     defines = " -DCOST_STORE_REACH" if step == "reach" else ""
+    miter_defines = " -DAGGREGATOR_EDGE" if aggregator_has_edge(rtl) else ""
     slang_tops = ["sgm_cost_store_gold", "sgm_cost_store_mutant"]
     slang_files = ["sgm_pkg.sv", "sgm_clock_gate.sv", "clock_gate_model.sv", "sgm_sram_512x32.sv",
                    "sgm_cost_store_gold.sv", "sgm_cost_store_mutant.sv"]
@@ -170,16 +190,16 @@ def write_job(work, step, checks, change):
     if depth:
         lines.append(f"depth {depth}")
     lines += ["", "[engines]", engine, "", "[script]",
-              f"read_verilog -formal -sv{defines} cost_store_sram_model.sv cost_store_pair.sv",
+              f"read_verilog -formal -sv{defines} sgm_pkg.sv cost_store_sram_model.sv cost_store_pair.sv",
               "read_slang " + " ".join(f"--top {t}" for t in slang_tops) + " " + " ".join(slang_files),
-              f"read_verilog -formal -sv {top}.sv",
+              f"read_verilog -formal -sv{miter_defines} {top}.sv",
               f"hierarchy -top {top}",
               "proc",
               "flatten"]
     if checks == "data":
         lines.append("memory_map")
     lines += [f"cd {top}"]
-    lines += join_lines(checks, pair)
+    lines += join_lines(checks, pair, macros)
     lines += ["cd ..",
               "check -assert",
               "setundef -undriven -anyseq",
@@ -191,7 +211,7 @@ def write_job(work, step, checks, change):
     lines += ["opt -fine",
               "opt_clean",
               "", "[files]"]
-    sources = [ROOT / "rtl" / f for f in RTL_FILES]
+    sources = [rtl / f for f in RTL_FILES]
     sources += [HERE / f for f in ("clock_gate_model.sv", "cost_store_sram_model.sv", "cost_store_pair.sv",
                                    f"{top}.sv")]
     sources += [job / f for f in ("sgm_cost_store_gold.sv", "sgm_cost_store_mutant.sv",
@@ -229,16 +249,31 @@ def main():
     parser.add_argument("--work", default=os.path.join(os.environ.get("BUILD_DIR", str(ROOT / "build")),
                                                        "formal_cost_store"),
                         help="work folder, emptied first (default $BUILD_DIR/formal_cost_store)")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"),
+                        help="RTL folder, for example a patched copy's rtl (default: the repository's rtl)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each proof")
     parser.add_argument("--jobs", type=int, default=3, help="proofs run side by side")
     args = parser.parse_args()
+
+    rtl = Path(args.rtl).resolve()
+    missing = [name for name in RTL_FILES + ["sgm_cost_store.sv"] if not (rtl / name).is_file()]
+    if missing:
+        print(f"FAIL: {rtl} lacks {', '.join(missing)}")
+        return 1
+    values = package_values(rtl)
+    macros = values["STORE_MACROS"]
+    print(f"rtl {rtl}: window of {values['DISPARITIES']}, {values['DISPARITIES'] * values['PATH_BITS']}-bit "
+          f"path words, {macros} cost macros", flush=True)
+    if aggregator_has_edge(rtl):
+        print("rtl: the aggregator takes s3_edge, which the access-order miter leaves free", flush=True)
 
     work = Path(args.work).resolve()
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
 
-    jobs = [(write_job(work, step, checks, change), step, expected) for step, checks, change, expected in PLAN]
+    jobs = [(write_job(work, rtl, macros, step, checks, change), step, expected)
+            for step, checks, change, expected in PLAN]
 
     # run the proofs side by side, in plan order
     running = []

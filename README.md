@@ -166,11 +166,11 @@ derivative `balaton_sgm_w8` (release 1.1), signed off in run w8-rel from
 an empty build folder, with the project's gate-level, clock and floorplan
 scripts passing on its final database.
 
-Open: no sign-off check. For release 1.1: the mutant-100 proof is run at
-the base's width only: the derivative's survivor 100 is not proved at its
-width of 8, though its cost store is the base's RTL unchanged; CI took
-1461 s (24 min) at the last landing, over its 20-minute aim, since the
-derivative's bench, placement and early sign-off were added to it. For
+Open: no sign-off check. For release 1.1: CI took 1461 s and 1393 s at
+the last two landings, over its 20-minute aim, since the derivative's bench,
+placement and early sign-off were added to it; its two chains now run side
+by side (1071 s in a local trial), and CI's own time at this commit is not
+yet known. For
 release 1.0's record: the worst-path excerpts of eco2-a are not yet in
 `runs/paths/` (the base's and ECO 1's are), and ECO 2's last-violation
 stage has not been rerun with the newest `flow/fix.tcl` (the base's two
@@ -232,8 +232,10 @@ Known weaknesses:
   (`tests/formal/prove_reset_mutants.py`, `make formal`); 100 (the cost
   store's write enable stuck at 1) is proved by k-induction to give every
   word that a path reads exactly as the RTL does
-  (`tests/formal/prove_cost_store_mutant.py`, in `make formal`, about 5
-  minutes), on the base's width only. Sign-off's mutant check does not read
+  (`tests/formal/prove_cost_store_mutant.py`, in `make formal`), on the
+  base's window of 12 (5 minutes) and on the derivative's window of 8 (10
+  minutes), all seven runs of each as expected. The reset-mutant proofs were
+  not run on the derivative's copy. Sign-off's mutant check does not read
   the proofs, so all three stay listed as survivors.
 
 ## Layout of the repository
@@ -288,7 +290,7 @@ the final database, `make eco` builds both ECO revisions into `build/eco1`
 and `build/eco2` (ECO 1 at 6 threads and ECO 2 at 8, the counts of their
 signed-off runs; the base stages run at 8), and `make formal` runs the reset
 mutant proofs of the register block on the base and both revisions and the
-proof of the cost store's mutant 100. `make
+proof of the cost store's mutant 100 on the base and the derivative. `make
 signoff` builds the base and both revisions, and runs on each the scan,
 reset and latency scripts, the clock and floorplan checks and the whole
 `signoff run` (`make signoff-base`, `make signoff-eco1` and `make

@@ -704,9 +704,10 @@ list as above.
 The survivors are mutant 1, the first stage of the status synchronizer
 without reset, 93, ``taken_ack`` without reset, and 100, the cost store's
 write-back stuck at 1. They are the base's survivors 0, 93 and 100, for
-which the sections above give the reasons. The proofs of the reset mutants
-were run on the base and the revisions, not on the derivative's copy. The
-proof of mutant 100 was run on the base and on the derivative's copy. Two
+which the sections above give the reasons. Both proofs were run on the
+derivative's copy too (``make formal``). The reset-mutant script of the copy
+(revision 2's, with the window-edge port in its miter) ended all six runs as
+expected in about 4 minutes, and the proof of mutant 100 all seven. Two
 branches are not reached: the ``test_mode`` arm of ``sgm_reset_sync``, since
 every run holds ``test_mode`` at 0, and the line-length error arm of the
 column count in ``sgm_stream_in``.

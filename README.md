@@ -206,6 +206,11 @@ Found and mended in this release:
 - ECO 1's thread count: eco1-d ran at 6 threads, the flow's default is 8,
   and a run repeats exactly only at a fixed count. `flow/eco.mk` now pins
   6 for ECO 1 and 8 for ECO 2 (eco2-a's count).
+- The worst-path excerpts (`flow/worst_paths.tcl`) read the SDC before the
+  parasitics, so that port budgets counted from another register than
+  sign-off's, and hold read 16 to 36 ps below sign-off's figure. The script
+  now reads the SDC again after the SPEF, and every excerpt in `runs/paths/`
+  was written again; their setup and hold equal sign-off's (review row W2).
 
 Known weaknesses:
 
@@ -235,8 +240,9 @@ Known weaknesses:
   (`tests/formal/prove_cost_store_mutant.py`, in `make formal`), on the
   base's window of 12 (5 minutes) and on the derivative's window of 8 (10
   minutes), all seven runs of each as expected. The reset-mutant proofs were
-  not run on the derivative's copy. Sign-off's mutant check does not read
-  the proofs, so all three stay listed as survivors.
+  run on the derivative's copy too (all six runs as expected). Sign-off's
+  mutant check does not read the proofs, so all three stay listed as
+  survivors.
 
 ## Layout of the repository
 
@@ -289,8 +295,9 @@ and corner after the tree and on the final database, `make picture` draws
 the final database, `make eco` builds both ECO revisions into `build/eco1`
 and `build/eco2` (ECO 1 at 6 threads and ECO 2 at 8, the counts of their
 signed-off runs; the base stages run at 8), and `make formal` runs the reset
-mutant proofs of the register block on the base and both revisions and the
-proof of the cost store's mutant 100 on the base and the derivative. `make
+mutant proofs of the register block on the base, both revisions and the
+derivative, and the proof of the cost store's mutant 100 on the base and
+the derivative. `make
 signoff` builds the base and both revisions, and runs on each the scan,
 reset and latency scripts, the clock and floorplan checks and the whole
 `signoff run` (`make signoff-base`, `make signoff-eco1` and `make

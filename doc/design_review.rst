@@ -292,3 +292,16 @@ Found on the derivative's own runs
      - sign-off's ``clocks`` check in run w8-rel; the stage's own report
        ``fix/clock_slew.txt``, which listed the 29 pins on w8-3's closed
        database and none after the edit
+   * - W2
+     - The worst-path excerpts (``flow/worst_paths.tcl``) read the SDC
+       before the parasitics and never again, so each port budget counted
+       from the register nearest the mean clock arrival without wires.
+       Hold at ff then read +0.082 ns on the derivative and +0.065 ns on
+       the base, against sign-off's +0.098 and +0.101 ns, and the base's
+       worst hold path was a scan input that sign-off does not rank worst.
+     - low
+     - The script reads the SDC again once the SPEF is in, as the closure
+       rounds do. The excerpts of the base, ECO 1 and the derivative were
+       written again; ECO 2's wait for its final database.
+     - the rewritten excerpts in ``runs/paths/``, whose setup and hold
+       equal sign-off's figures of each database

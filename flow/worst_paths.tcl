@@ -28,6 +28,10 @@ if {![file exists $spef]} {
   error "paths: $spef is missing"
 }
 read_spef $spef
+
+# Read the SDC again, since a port budget counts from the register nearest
+# the mean clock arrival, which moves once the wires have parasitics
+read_constraints constraints/${design}_$mode.sdc
 progress "paths: $database, mode $mode, $corner, $spef"
 
 # The worst path of each path group goes to OUT, an excerpt that runs/ may

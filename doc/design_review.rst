@@ -251,8 +251,8 @@ The plan's section on the window-of-8 derivative gave findings D1 to D4.
        1414, 1414 and 118 flip-flops, every scan flip-flop chained; with one
        spare's scan input tied before stitching, scan stitching stops, and
        with one taken out of its chain the check fails (spread 2). The
-       gate-level scan flush of the derivative's final netlist in run
-       w8-rel (``make signoff-w8``) shifted every bit through each of the
+       gate-level scan flush of the derivative's final netlist in runs
+       w8-rel and w8-rel4 (``make signoff-w8``) shifted every bit through each of the
        six chains, spares included, delayed by exactly the chain's length.
    * - D4
      - The plan gave 72,000 cells as the ceiling, but sign-off's size check
@@ -289,7 +289,7 @@ Found on the derivative's own runs
        ``clkbuf_16`` beside its driver that takes every load. The base
        has no such pin, and its last-violation databases are unchanged
        (run base-fix).
-     - sign-off's ``clocks`` check in run w8-rel; the stage's own report
+     - sign-off's ``clocks`` check in runs w8-rel and w8-rel4; the stage's own report
        ``fix/clock_slew.txt``, which listed the 29 pins on w8-3's closed
        database and none after the edit
    * - W2

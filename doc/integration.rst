@@ -557,15 +557,16 @@ window of 8").
 ``make signoff-w8`` writes the derivative's views into ``build/w8/views``,
 its layout into ``build/w8/gds/balaton_sgm_w8.gds`` and its scan chains into
 ``build/w8/scan/chains.txt``, with the same files as the base's under the
-derivative's name. Run w8-rel (one ``make signoff-w8`` from an empty build
-folder, stages at the build inputs of commit a7a85aa) wrote them and ended
-SIGNOFF PASS on the final database. Its figures for the top:
+derivative's name. Run w8-rel4 (one ``make signoff-w8`` from an empty build
+folder at commit b0e8bb7) wrote them and ended SIGNOFF PASS on the final
+database; the earlier runs w8-rel and w8-rel3 gave the same figures. Its
+figures for the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value (run w8-rel)
+     - Value (run w8-rel4)
    * - Mean insertion delay at ss, at the flip-flop and SRAM clock pins
      - ``pix_clk`` 4.317 ns, ``hclk`` 1.742 ns (tt: 2.439 and 0.967 ns;
        ff: 1.610 and 0.649 ns)
@@ -598,7 +599,8 @@ rewrote the views with the abstract described under "Outline and pins"
 (the other views unchanged) and ran sign-off again, with the kit's density
 rules added: SIGNOFF PASS on each revision. The sign-off pending list has no
 row. Release 1.1 adds the derivative ``balaton_sgm_w8``, signed off by run
-w8-rel; its views and layout are those of that run.
+w8-rel4 (one ``make signoff-w8`` from an empty build folder at commit
+b0e8bb7); its views and layout are those of that run.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

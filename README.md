@@ -97,21 +97,24 @@ of 6,460,537 um2 (floorplan document, "Derivative of a window of 8"). The
 outline can join the derivative's locked limits as a goal on
 `die_area_um2`.
 
-Status of the derivative: signed off in run w8-rel (`runs/runs.rst`,
-"Release run of 1.1"). One uninterrupted `make signoff-w8`, started from an
-empty build folder at 05:47 UTC on 26 December 2026 in the checkout at
-67c39bc, built the derivative to GDS and views, passed the project's
-gate-level reset, latency and scan flush on the final netlist, the clock
-check at three corners and the floorplan check, and ended SIGNOFF PASS for
-`balaton_sgm_w8` at 09:45 (29 passed; frozen, rebuilt, levels, faults and record
-not applicable; `runs/signoff.csv` holds its figures). Its stages read the build inputs of commit
-a7a85aa: sign-off of w8-3's final database (run w8-3s) had shown 29
-flip-flop clock pins at 0.18 ns of slew at tt against 150 ps (design
-review, W1), and the last-violation stage's script that holds that limit
-was committed while the run was in its closure rounds, before make reached
-that stage, whose stamp holds the new script's hash. No other build input
-differs between 67c39bc and a7a85aa. The base's last-violation databases
-are byte for byte release 1.0's with that script too (run base-fix).
+Status of the derivative: signed off in run w8-rel4 (`runs/runs.rst`,
+"Release run of 1.1 at the newest build inputs"). One uninterrupted `make
+signoff-w8` in a fresh clone of commit b0e8bb7, the newest commit that
+changes a build input, started from an empty build folder at 14:53 UTC on
+26 December 2026, built the derivative to GDS and views, passed the
+project's gate-level reset, latency and scan flush on the final netlist,
+the clock check at three corners and the floorplan check, and ended
+SIGNOFF PASS for `balaton_sgm_w8` at 16:24 (29 passed, lock among them;
+frozen, rebuilt, levels, faults and record not applicable), writing
+`runs/signoff.csv` again unchanged. Run w8-rel3, the same from another
+empty folder just before it, gave byte-identical databases and views and
+the same figures, but its clone lay away from the locked limits, so its
+lock check compared nothing. The first release run, w8-rel (started at
+67c39bc, a stage script committed while it ran), gave the same figures.
+Sign-off of w8-3's final database (run w8-3s) had shown 29 flip-flop clock
+pins at 0.18 ns of slew at tt against 150 ps (design review, W1); the
+last-violation stage now holds that limit, and the base's last-violation
+databases are byte for byte release 1.0's with it (run base-fix).
 
 The spare cells were used in a metal-only trial on the final database of
 w8-rel (run w8-spare-2 in `runs/runs.rst`; not part of the release): one
@@ -127,11 +130,12 @@ SRAM has only a typical view, so figures through it are estimates. Every
 figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
 --record` runs and the project's scripts on the same databases. They equal
 those of the first sign-offs of fix-2, eco1-d and eco2-a, and those of the
-sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures from its sign-off run
-w8-rel (`make signoff-w8`, stages at the build inputs of commit a7a85aa)
-and the project's scripts on the same database.
+sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures from its release run w8-rel4
+(`make signoff-w8` from an empty build folder at commit b0e8bb7) and the
+project's scripts on the same database; runs w8-rel and w8-rel3 gave the
+same.
 
-| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-rel, inputs of a7a85aa) |
+| Target | Specification | Base (rel-1, as fix-2) | ECO 1 (rel-1, as eco1-d) | ECO 2 (rel-1, as eco2-a) | Derivative (w8-rel4, commit b0e8bb7) |
 | --- | --- | --- | --- | --- | --- |
 | Sign-off | SIGNOFF PASS | PASS, 29 passed (frozen not applicable), in rel-1 and rel-1b | PASS, 30 passed, in both | PASS, 30 passed, in both | PASS, 29 passed (frozen not applicable) |
 | Throughput | 1.0 pixel per clock | 1.0 (bench `test=workload`) | 1.0 | 1.0 | 1.0 (bench `test=workload` on the derivative's copy) |
@@ -151,7 +155,7 @@ and the project's scripts on the same database.
 | Outline, utilization | 8.10 to 8.15 mm2 die, 44% within half a point | 8.140 mm2, 43.76% | 8.140 mm2, 43.82% | 8.140 mm2, 43.83% | 6.461 mm2 die (3764.18 x 1716.32 um), 43.89% |
 | Scan | six chains, 0 to 4 balanced within one | 1,577 1,577 1,576 1,576 1,576 on pix_clk, 86 on hclk, all flushed | 1,581 1,580 1,580 1,580 1,580, 104, all flushed | 1,581 1,581 1,581 1,580 1,580, 108, all flushed | 1,415 1,415 1,415 1,414 1,414 on pix_clk, 118 on hclk, spares included, all flushed |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches (function run on the derivative's copy); pass in w8-rel |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.8% branches | 100% lines, 98.76% branches (function run on the derivative's copy); pass in w8-rel4 |
 
 ## Status
 
@@ -162,9 +166,10 @@ rounds, then the last-violation stage and closure
 rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
 order, outline, placement and the clock tree as they were, with the new
 sinks and moved cells listed in each configuration's except list. The
-derivative `balaton_sgm_w8` (release 1.1), signed off in run w8-rel from
-an empty build folder, with the project's gate-level, clock and floorplan
-scripts passing on its final database.
+derivative `balaton_sgm_w8` (release 1.1), signed off in run w8-rel4, one
+uninterrupted `make signoff-w8` from an empty build folder at commit
+b0e8bb7, with the project's gate-level, clock and floorplan scripts passing
+on its final database.
 
 Open: no sign-off check. For release 1.1: CI took 1461 s and 1393 s at
 the last two landings, over its 20-minute aim, since the derivative's bench,

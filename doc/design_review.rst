@@ -302,6 +302,6 @@ Found on the derivative's own runs
      - low
      - The script reads the SDC again once the SPEF is in, as the closure
        rounds do. The excerpts of the base, ECO 1 and the derivative were
-       written again; ECO 2's wait for its final database.
+       written again, and ECO 2's (run rel-1e) with the corrected script.
      - the rewritten excerpts in ``runs/paths/``, whose setup and hold
        equal sign-off's figures of each database

@@ -171,16 +171,15 @@ uninterrupted `make signoff-w8` from an empty build folder at commit
 b0e8bb7, with the project's gate-level, clock and floorplan scripts passing
 on its final database.
 
-Open: no sign-off check. For release 1.1: CI took 1461 s and 1393 s at
-the last two landings, over its 20-minute aim, since the derivative's bench,
-placement and early sign-off were added to it; its two chains now run side
-by side (1071 s in a local trial), and CI's own time at this commit is not
-yet known. For
-release 1.0's record: the worst-path excerpts of eco2-a are not yet in
-`runs/paths/` (the base's and ECO 1's are), and ECO 2's last-violation
-stage has not been rerun with the newest `flow/fix.tcl` (the base's two
-passes and ECO 1's were, byte for byte release 1.0's); rel-1d's ECO 2
-stages were still to run at this commit. Outside sign-off: the SRAM has no slow or fast
+Open: no sign-off check. CI took 1461 s and 1393 s at the last two
+landings, over its 20-minute aim, when its chains ran one after the other;
+they now run side by side, and a clean clone of b120567 with an empty HOME
+passed `.ci/run` in 375 s at the flow's thread counts on a machine shared
+with one place-and-route run. CI's own time at this commit is not yet
+known. Release 1.0's record is complete: the worst-path excerpts of all
+three final databases are in `runs/paths/`, and the last-violation stage
+at the newest `flow/fix.tcl` gives release 1.0's databases byte for byte in
+all four of its passes, ECO 2's included (runs base-fix and rel-1e). Outside sign-off: the SRAM has no slow or fast
 view in the kit, so timing, power and IR drop through the macros are
 estimates; the kit's density deck measures each layer over the whole block
 only (no windows, no minimum), so the top's fill must still hold the rules
@@ -286,7 +285,8 @@ early sign-off and floorplan steps. The chains share no build folder, and
 the last two landings (commits 67c39bc and 35c874b). With the chains side
 by side, a clean clone with an empty HOME passed in 1071 s at 4 threads
 a chain (THREADS=4; CI runs at the flow's 8), on a machine shared with two
-place-and-route runs at 8 threads each. Every stage writes a database under `build/` and is redone
+place-and-route runs at 8 threads each, and a clean clone of b120567 in 375
+s at the flow's thread counts beside one such run on a faster machine. Every stage writes a database under `build/` and is redone
 when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes

@@ -106,7 +106,7 @@ $(SCRATCH)/extract.stamp: flow/extract.tcl $(KIT) $(ROUTED) FORCE
 $(SCRATCH)/extract_final.stamp: flow/extract.tcl $(KIT) $(CLOSED) FORCE
 	$(call stamp)
 
-$(SCRATCH)/close.stamp: flow/close.tcl $(KIT) $(SDC) $(ROUTED) $(ROUTED_SPEF) FORCE
+$(SCRATCH)/close.stamp: flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(ROUTED) $(ROUTED_SPEF) FORCE
 	$(call stamp)
 
 $(SCRATCH)/fix.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl $(KIT) $(SDC) $(CLOSED) $(CLOSED_SPEF) FORCE
@@ -115,10 +115,10 @@ $(SCRATCH)/fix.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl $(KIT) 
 $(SCRATCH)/extract_fix.stamp: flow/extract.tcl $(KIT) $(FIXED) FORCE
 	$(call stamp)
 
-$(SCRATCH)/fix_close.stamp: flow/close.tcl $(KIT) $(SDC) $(FIXED) $(FIXED_SPEF) FORCE
+$(SCRATCH)/fix_close.stamp: flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(FIXED) $(FIXED_SPEF) FORCE
 	$(call stamp)
 
-$(SCRATCH)/fix2.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl $(KIT) $(SDC) $(FIXED_CLOSED) FORCE
+$(SCRATCH)/fix2.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(FIXED_CLOSED) FORCE
 	$(call stamp)
 
 $(SCRATCH)/extract_fix_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
@@ -127,7 +127,7 @@ $(SCRATCH)/extract_fix_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
 $(SCRATCH)/gds.stamp: flow/gds.py $(FINAL) FORCE
 	$(call stamp)
 
-$(SCRATCH)/views.stamp: flow/views.tcl $(KIT) $(SDC) $(FINAL) $(FINAL_SPEF) FORCE
+$(SCRATCH)/views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(FINAL) $(FINAL_SPEF) FORCE
 	$(call stamp)
 
 # Synthesis
@@ -305,9 +305,14 @@ $(GDS): $(SCRATCH)/gds.stamp
 # Hand-off views: abstract, netlist, parasitics, timing models and SDC
 $(VIEWS): $(SCRATCH)/views.stamp
 	@mkdir -p $(BUILD)/views
-	@for view in abstract slow typical fast; do \
+	@for view in abstract func shift slow typical fast; do \
 	  VIEW=$$view DATABASE=$(FINAL) SPEF_PREFIX=$(BUILD)/fix/final $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$view.log 2>&1 || { tail -20 $(BUILD)/views/views_$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(BUILD)/views/views_$$view.log; \
+	done
+	@for mode in func shift; do \
+	  MODE=$$mode DATABASE=$(FINAL) VIEW_SDC=$(BUILD)/views/$(DESIGN)_$$mode.sdc SCRATCH_SDC=$(SCRATCH)/sdc_compare_$$mode.sdc \
+	    $(OPENROAD) flow/sdc_compare.tcl > $(BUILD)/views/sdc_compare_$$mode.log 2>&1 || { tail -20 $(BUILD)/views/sdc_compare_$$mode.log; exit 1; }; \
+	  grep -E '^[0-9:]+ sdc_compare:' $(BUILD)/views/sdc_compare_$$mode.log; \
 	done
 
 # Picture of the final database, by unit, into fix/close/

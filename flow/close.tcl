@@ -69,9 +69,27 @@ proc worst {side} {
 if {$round == 1} {
   file delete $out_dir/timing.txt
 }
-read_constraints constraints/${design}_shift.sdc
-slack_table "round $round: shift, extracted"
-set shift_hold [worst min]
+
+# Measure shift in a session of its own, with its constraints alone
+set shift_table $out_dir/shift_$round.txt
+exec env MODE=shift MEASURE_DB=$input_db MEASURE_OUT=$shift_table \
+  MEASURE_SPEF=[list ${input_spef}_max.spef ${input_spef}_nom.spef ${input_spef}_min.spef] \
+  openroad -no_init -exit flow/measure.tcl > $out_dir/measure_shift_$round.log 2>@1
+set shift_hold ""
+set channel [open $shift_table]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(slow|typical|fast)\s+\S+\s+\S+\s+\S+\s+(-?[0-9.]+)\s} $line -> corner hold]} {
+    set shift_hold [expr {$shift_hold eq "" ? $hold : min($shift_hold, $hold)}]
+  }
+}
+close $channel
+if {$shift_hold eq ""} {
+  error "close: no shift hold figure in $shift_table"
+}
+set channel [open $out_dir/timing.txt a]
+puts $channel "round $round: shift, extracted, in a session of its own"
+puts $channel "[exec cat $shift_table]\n"
+close $channel
 read_constraints constraints/${design}_func.sdc
 slack_table "round $round: func, extracted"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

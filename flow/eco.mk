@@ -39,7 +39,7 @@ $(SCRATCH)/$(1)_src.stamp: $(ECO_COPIED) $(2) FORCE
 $(SCRATCH)/$(1)_synth.stamp: flow/synth.tcl $(KIT) signoff/$(DESIGN).limits.toml $(SCRATCH)/$(1)_src.stamp $(BUILD)/$(1)/src/design.json FORCE
 	$$(call stamp)
 
-$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl $(KIT) $(SDC) $(3) $(4) $(5) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
+$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(3) $(4) $(5) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
 	$$(call stamp)
 
 $(SCRATCH)/$(1)_extract.stamp: flow/extract.tcl $(KIT) $(BUILD)/$(1)/final.odb FORCE
@@ -48,7 +48,7 @@ $(SCRATCH)/$(1)_extract.stamp: flow/extract.tcl $(KIT) $(BUILD)/$(1)/final.odb F
 $(SCRATCH)/$(1)_gds.stamp: flow/gds.py $(BUILD)/$(1)/final.odb FORCE
 	$$(call stamp)
 
-$(SCRATCH)/$(1)_views.stamp: flow/views.tcl $(KIT) $(SDC) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef FORCE
+$(SCRATCH)/$(1)_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef FORCE
 	$$(call stamp)
 
 # Copy the sources and apply the patches in name order. Sign-off reads the
@@ -126,10 +126,15 @@ $(BUILD)/$(1)/gds/$(DESIGN).gds: $(SCRATCH)/$(1)_gds.stamp
 
 $(BUILD)/$(1)/views/$(DESIGN).v: $(SCRATCH)/$(1)_views.stamp
 	@mkdir -p $(BUILD)/$(1)/views
-	@for view in abstract slow typical fast; do \
+	@for view in abstract func shift slow typical fast; do \
 	  BUILD_DIR=$(BUILD)/$(1) DATABASE=$(BUILD)/$(1)/final.odb SPEF_PREFIX=$(BUILD)/$(1)/final OUT_DIR=$(BUILD)/$(1)/views VIEW=$$$$view \
 	    $(OPENROAD) flow/views.tcl > $(BUILD)/$(1)/views/views_$$$$view.log 2>&1 || { tail -20 $(BUILD)/$(1)/views/views_$$$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(BUILD)/$(1)/views/views_$$$$view.log; \
+	done
+	@for mode in func shift; do \
+	  BUILD_DIR=$(BUILD)/$(1) MODE=$$$$mode DATABASE=$(BUILD)/$(1)/final.odb VIEW_SDC=$(BUILD)/$(1)/views/$(DESIGN)_$$$$mode.sdc SCRATCH_SDC=$(SCRATCH)/$(1)_sdc_compare_$$$$mode.sdc \
+	    $(OPENROAD) flow/sdc_compare.tcl > $(BUILD)/$(1)/views/sdc_compare_$$$$mode.log 2>&1 || { tail -20 $(BUILD)/$(1)/views/sdc_compare_$$$$mode.log; exit 1; }; \
+	  grep -E '^[0-9:]+ sdc_compare:' $(BUILD)/$(1)/views/sdc_compare_$$$$mode.log; \
 	done
 endef
 

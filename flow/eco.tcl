@@ -72,8 +72,12 @@ proc worst {side} {
 }
 
 file delete $out_dir/timing.txt
-read_constraints constraints/${design}_shift.sdc
-slack_summary "shift, start"
+exec env MODE=shift MEASURE_DB=$::env(START) MEASURE_SPEF=$::env(START_SPEF) MEASURE_OUT=$out_dir/shift_start.txt \
+  openroad -no_init -exit flow/measure.tcl > $out_dir/measure_shift_start.log 2>@1
+set channel [open $out_dir/timing.txt a]
+puts $channel "shift, start, in a session of its own"
+puts $channel "[exec cat $out_dir/shift_start.txt]\n"
+close $channel
 read_constraints constraints/${design}_func.sdc
 slack_summary "func, start"
 progress "eco: timing of the start database\n[exec cat $out_dir/timing.txt]"

@@ -100,10 +100,14 @@ insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
 check -assert -mapped
 
-# Hold the size to 1.5 times the specification's planned cells, buffers and ties aside
+# Hold the size to 1.5 times the specification's planned cells, buffers and
+# ties aside. The limits file's cell bar is twice the plan.
 set limits [open signoff/$design.limits.toml]
-regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> planned
+if {![regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> cell_bar]} {
+  error "synth: no cells bar in signoff/$design.limits.toml"
+}
 close $limits
+set planned [expr {$cell_bar / 2}]
 tee -q -o $scratch_dir/synth_stat_flat.json stat -json -liberty $slow_lib
 set channel [open $scratch_dir/synth_stat_flat.json]
 set figures [dict get [json::json2dict [read $channel]] design]

@@ -3,11 +3,13 @@
 source flow/kit.tcl
 set_thread_count $thread_count
 
-# One session for each view set. With several corners loaded, the fast
-# timing model would get the slow corner's clock-to-output delays.
+# One session for each view. With several corners loaded, the fast timing
+# model would get the slow corner's clock-to-output delays, and read_sdc adds
+# to the constraints already loaded, so a mode's SDC written after another
+# mode's would carry that mode's exceptions.
 set view $::env(VIEW)
-if {$view ni {abstract slow typical fast}} {
-  error "views: VIEW must be abstract, slow, typical or fast, not $view"
+if {$view ni {abstract func shift slow typical fast}} {
+  error "views: VIEW must be abstract, func, shift, slow, typical or fast, not $view"
 }
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/close/final.odb"}]
 set spef_prefix [expr {[info exists ::env(SPEF_PREFIX)] ? $::env(SPEF_PREFIX) : "$build_dir/close/final"}]
@@ -161,7 +163,7 @@ proc open_met5 {lef} {
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty [dict get [list abstract $slow_lib slow $slow_lib typical $typical_lib fast $fast_lib] $view]
+read_liberty [dict get [list abstract $slow_lib func $slow_lib shift $slow_lib slow $slow_lib typical $typical_lib fast $fast_lib] $view]
 read_liberty $sram_lib
 read_db $database
 set ::clock_tree_built 1
@@ -186,13 +188,14 @@ if {$view eq "abstract"} {
   }
   write_verilog -remove_cells [lsort -unique $physical] $out_dir/$design.v
   progress "views: $out_dir/$design.v"
-
-  # Constraints of both modes, as the timer resolved them
-  foreach mode {func shift} {
-    read_constraints constraints/${design}_$mode.sdc
-    write_sdc -no_timestamp $out_dir/${design}_$mode.sdc
-    progress "views: $out_dir/${design}_$mode.sdc"
+} elseif {$view in {func shift}} {
+  # Constraints of one mode, as the timer resolved them
+  if {[llength [all_clocks]] > 0} {
+    error "views: constraints are loaded before the $view SDC is read"
   }
+  read_constraints constraints/${design}_$view.sdc
+  write_sdc -no_timestamp $out_dir/${design}_$view.sdc
+  progress "views: $out_dir/${design}_$view.sdc"
 } else {
   # Parasitics of the closure stage's extraction: maximum RC at the slow
   # corner, nominal at the typical one and minimum at the fast one

@@ -109,7 +109,7 @@ $(SCRATCH)/eco1_extract.stamp: flow/extract.tcl $(KIT) $(REV)/final.odb FORCE
 $(SCRATCH)/eco1_gds.stamp: flow/gds.py $(REV)/final.odb FORCE
 	$(call stamp)
 
-$(SCRATCH)/eco1_views.stamp: flow/views.tcl $(KIT) $(SDC) $(REV)/final.odb $(REV_SPEF) FORCE
+$(SCRATCH)/eco1_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(REV)/final.odb $(REV_SPEF) FORCE
 	$(call stamp)
 
 $(REV)/final.odb: $(SCRATCH)/eco1.stamp
@@ -137,10 +137,15 @@ $(REV)/gds/$(DESIGN).gds: $(SCRATCH)/eco1_gds.stamp
 
 $(REV)/views/$(DESIGN).v: $(SCRATCH)/eco1_views.stamp
 	@mkdir -p $(REV)/views
-	@for view in abstract slow typical fast; do \
+	@for view in abstract func shift slow typical fast; do \
 	  BUILD_DIR=$(REV) DATABASE=$(REV)/final.odb SPEF_PREFIX=$(REV)/final OUT_DIR=$(REV)/views VIEW=$$view \
 	    $(OPENROAD) flow/views.tcl > $(REV)/views/views_$$view.log 2>&1 || { tail -20 $(REV)/views/views_$$view.log; exit 1; }; \
 	  grep -E '^[0-9:]+ views:' $(REV)/views/views_$$view.log; \
+	done
+	@for mode in func shift; do \
+	  BUILD_DIR=$(REV) MODE=$$mode DATABASE=$(REV)/final.odb VIEW_SDC=$(REV)/views/$(DESIGN)_$$mode.sdc SCRATCH_SDC=$(SCRATCH)/eco1_sdc_compare_$$mode.sdc \
+	    $(OPENROAD) flow/sdc_compare.tcl > $(REV)/views/sdc_compare_$$mode.log 2>&1 || { tail -20 $(REV)/views/sdc_compare_$$mode.log; exit 1; }; \
+	  grep -E '^[0-9:]+ sdc_compare:' $(REV)/views/sdc_compare_$$mode.log; \
 	done
 
 # Worst-path excerpts of the revision: the usual ones of each mode and

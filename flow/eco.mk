@@ -14,9 +14,8 @@ ECO2_START_CHAINS := $(BUILD)/eco1/chains.txt
 
 # Thread count of each revision's ECO stages (the OpenROAD runs of the two
 # rounds, the last-violation stage and the closure rounds). A run repeats
-# exactly only at the same count, so each revision keeps the count of its
-# signed-off run: 6 for ECO 1 (run eco1-d) and 8 for ECO 2 (run eco2-a).
-ECO1_THREADS ?= 6
+# exactly only at the same count.
+ECO1_THREADS ?= 8
 ECO2_THREADS ?= 8
 
 .PHONY: eco eco1 eco2 eco1-src eco2-src eco1-synth eco2-synth eco1-gds eco2-gds eco1-views eco2-views
@@ -25,30 +24,16 @@ eco: eco1-gds eco1-views eco2-gds eco2-views
 
 $(BUILD)/scan/chains.txt: $(SCANNED) ;
 
+# Sources and synthesis of a revision: name, patches
 define eco_revision
 $(1)-src: $(BUILD)/$(1)/src/design.json
 $(BUILD)/$(1)/design.json: $(BUILD)/$(1)/src/design.json ;
 $(1)-synth: $(BUILD)/$(1)/synth/$(DESIGN).v
-$(1): $(BUILD)/$(1)/final.odb
-$(1)-gds: $(BUILD)/$(1)/gds/$(DESIGN).gds
-$(1)-views: $(BUILD)/$(1)/views/$(DESIGN).v
 
 $(SCRATCH)/$(1)_src.stamp: $(ECO_COPIED) $(2) FORCE
 	$$(call stamp)
 
 $(SCRATCH)/$(1)_synth.stamp: flow/synth.tcl $(KIT) signoff/$(DESIGN).limits.toml $(SCRATCH)/$(1)_src.stamp $(BUILD)/$(1)/src/design.json FORCE
-	$$(call stamp)
-
-$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(3) $(4) $(5) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
-	$$(call stamp)
-
-$(SCRATCH)/$(1)_extract.stamp: flow/extract.tcl $(KIT) $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp)
-
-$(SCRATCH)/$(1)_gds.stamp: flow/gds.py $(BUILD)/$(1)/final.odb FORCE
-	$$(call stamp)
-
-$(SCRATCH)/$(1)_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef FORCE
 	$$(call stamp)
 
 # Copy the sources and apply the patches in name order. Sign-off reads the
@@ -77,6 +62,28 @@ $(BUILD)/$(1)/synth/$(DESIGN).v: $(SCRATCH)/$(1)_synth.stamp
 	  || { tail -20 $(abspath $(BUILD)/$(1)/synth/synth.log); exit 1; }
 	@grep '^synth:' $(BUILD)/$(1)/synth/synth.log
 
+endef
+
+# Layout of a revision by ECO on its start database: name, start database,
+# its parasitics, its scan chains, thread count. The revision's synthesized
+# netlist is $(BUILD)/NAME/synth/$(DESIGN).v.
+define eco_layout
+$(1): $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/gds/$(DESIGN).gds
+$(1)-views: $(BUILD)/$(1)/views/$(DESIGN).v
+
+$(SCRATCH)/$(1).stamp: flow/eco.tcl flow/eco_patch.py flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(2) $(3) $(4) $(BUILD)/$(1)/synth/$(DESIGN).v FORCE
+	$$(call stamp)
+
+$(SCRATCH)/$(1)_extract.stamp: flow/extract.tcl $(KIT) $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp)
+
+$(SCRATCH)/$(1)_gds.stamp: flow/gds.py $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp)
+
+$(SCRATCH)/$(1)_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef FORCE
+	$$(call stamp)
+
 # Patch the routed database in two rounds. The first round repairs before
 # the new nets are routed, so that it sees no wire on them: in revision 1 it
 # left slews of 2 to 9 ns on long new nets. The second round finds no edit
@@ -88,23 +95,23 @@ $(BUILD)/$(1)/synth/$(DESIGN).v: $(SCRATCH)/$(1)_synth.stamp
 $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
 	@mkdir -p $(BUILD)/$(1)/round_1 $(BUILD)/$(1)/round_2 $(BUILD)/$(1)/fix
 	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/chains.txt
-	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(3) START_SPEF="$(4)" CHAINS=$(5) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
+	THREADS=$(5) BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(2) START_SPEF="$(3)" CHAINS=$(4) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_1/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_1/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_1/eco.log
 	$$(call extract,$(BUILD)/$(1)/round_1/final.odb,final,$(BUILD)/$(1)/round_1)
-	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1)/round_2 REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
+	THREADS=$(5) BUILD_DIR=$(BUILD)/$(1)/round_2 REVISION=$(1) ROUND=2 START=$(BUILD)/$(1)/round_1/final.odb \
 	  START_SPEF="$(BUILD)/$(1)/round_1/final_max.spef $(BUILD)/$(1)/round_1/final_nom.spef $(BUILD)/$(1)/round_1/final_min.spef" \
 	  CHAINS=$(BUILD)/$(1)/round_1/chains.txt PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_2/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_2/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_2/eco.log
 	$$(call extract,$(BUILD)/$(1)/round_2/final.odb,final,$(BUILD)/$(1)/round_2)
-	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/round_2/final.odb INPUT_SPEF=$(BUILD)/$(1)/round_2/final INPUT_ANTENNA=$(BUILD)/$(1)/round_2/antenna.txt \
+	THREADS=$(5) BUILD_DIR=$(BUILD)/$(1) INPUT_DB=$(BUILD)/$(1)/round_2/final.odb INPUT_SPEF=$(BUILD)/$(1)/round_2/final INPUT_ANTENNA=$(BUILD)/$(1)/round_2/antenna.txt \
 	  $(OPENROAD) flow/fix.tcl > $(BUILD)/$(1)/fix/fix.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix.log
-	THREADS=$(6) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
+	THREADS=$(5) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/fix_antenna.tcl > $(BUILD)/$(1)/fix/fix_antenna.log 2>&1 || { tail -20 $(BUILD)/$(1)/fix/fix_antenna.log; exit 1; }
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/$(1)/fix/fix_antenna.log
 	$$(call extract,$(BUILD)/$(1)/fix/edited.odb,edited,$(BUILD)/$(1)/fix)
-	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2,THREADS=$(6))
+	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2,THREADS=$(5))
 	cp $(BUILD)/$(1)/round_2/chains.txt $(BUILD)/$(1)/chains.txt
 	cp $(BUILD)/$(1)/fix/close/final.def $(BUILD)/$(1)/final.def
 	cp $(BUILD)/$(1)/fix/close/final.odb $(BUILD)/$(1)/final.odb
@@ -138,10 +145,12 @@ $(BUILD)/$(1)/views/$(DESIGN).v: $(SCRATCH)/$(1)_views.stamp
 	done
 endef
 
-# The derivative's revision has rules of its own (flow/w8.mk)
+# The derivative's revision has sources of its own (flow/w8.mk)
 ifeq ($(VARIANT),)
-$(eval $(call eco_revision,eco1,$(ECO1_PATCHES),$(ECO1_START),$(ECO1_START_SPEF),$(ECO1_START_CHAINS),$(ECO1_THREADS)))
-$(eval $(call eco_revision,eco2,$(ECO2_PATCHES),$(ECO2_START),$(ECO2_START_SPEF),$(ECO2_START_CHAINS),$(ECO2_THREADS)))
+$(eval $(call eco_revision,eco1,$(ECO1_PATCHES)))
+$(eval $(call eco_layout,eco1,$(ECO1_START),$(ECO1_START_SPEF),$(ECO1_START_CHAINS),$(ECO1_THREADS)))
+$(eval $(call eco_revision,eco2,$(ECO2_PATCHES)))
+$(eval $(call eco_layout,eco2,$(ECO2_START),$(ECO2_START_SPEF),$(ECO2_START_CHAINS),$(ECO2_THREADS)))
 $(ECO2_START_CHAINS): $(ECO2_START) ;
 endif
 

@@ -50,7 +50,7 @@ $(SOURCE)/design.json: $(SCRATCH)/source.stamp
 
 # Revision 1 of the derivative, the switchable window-edge rule. Its sources
 # are the derivative's copy with the patches of eco/w8_edge_rule applied, and
-# its layout is a metal change of release 1.1's final database.
+# its layout is an ECO of the derivative's final database.
 REV := $(BUILD)/eco1
 REV_PATCHES := $(sort $(wildcard eco/w8_edge_rule/*.patch))
 
@@ -80,7 +80,7 @@ $(REV)/design.json: $(SCRATCH)/eco1_src.stamp $(SOURCE)/design.json
 	  -e 's#"\+test=#"+cases=$(REV)/src/tests/cases +test=#' $(REV)/src/design.json > $(REV)/design.json
 	grep -q '"top": "$(DESIGN)"' $(REV)/design.json
 
-# Synthesize the copy, for the equivalence of the metal change
+# Synthesize the copy, the netlist that the ECO copies its cones from
 $(REV)/synth/$(DESIGN).v: $(SCRATCH)/eco1_synth.stamp
 	@mkdir -p $(REV)/synth $(REV)/src/flow $(REV)/src/signoff
 	cp flow/kit.tcl $(REV)/src/flow/
@@ -89,75 +89,24 @@ $(REV)/synth/$(DESIGN).v: $(SCRATCH)/eco1_synth.stamp
 	  || { tail -20 $(abspath $(REV))/synth/synth.log; exit 1; }
 	@grep '^synth:' $(REV)/synth/synth.log
 
-# The metal change on release 1.1's final database, which first checks that
-# database against the committed digest of release 1.1, and its parasitics,
-# stream out and views
+# Layout of the revision by ECO on the derivative's final database, as the
+# base's revisions are made (flow/eco.mk). The except list of its frozen
+# table is written by make w8-eco1-except.
 REV_THREADS ?= 8
 REV_SPEF := $(REV)/final_max.spef $(REV)/final_nom.spef $(REV)/final_min.spef
+$(eval $(call eco_layout,eco1,$(FINAL),$(FINAL_SPEF),$(BUILD)/scan/chains.txt,$(REV_THREADS)))
 
-.PHONY: eco1 eco1-gds eco1-views eco1-digest signoff-eco1
-eco1: $(REV)/final.odb
-eco1-gds: $(REV)/gds/$(DESIGN).gds
-eco1-views: $(REV)/views/$(DESIGN).v
-
-$(SCRATCH)/eco1.stamp: flow/w8_edge_rule.tcl derivative/w8/release-1.1.digest $(KIT) $(FINAL) $(BUILD)/fix/final.def FORCE
-	$(call stamp,THREADS=$(REV_THREADS))
-
-$(SCRATCH)/eco1_extract.stamp: flow/extract.tcl $(KIT) $(REV)/final.odb FORCE
-	$(call stamp)
-
-$(SCRATCH)/eco1_gds.stamp: flow/gds.py $(REV)/final.odb FORCE
-	$(call stamp)
-
-$(SCRATCH)/eco1_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $(REV)/final.odb $(REV_SPEF) FORCE
-	$(call stamp)
-
-$(REV)/final.odb: $(SCRATCH)/eco1.stamp
-	@mkdir -p $(REV)/metal
-	@rm -f $(REV)/final.odb $(REV)/final.def
-	THREADS=$(REV_THREADS) BUILD_DIR=$(REV) OUT_DIR=$(REV)/metal START=$(FINAL) START_DEF=$(BUILD)/fix/final.def DIGEST=derivative/w8/release-1.1.digest \
-	  $(OPENROAD) flow/w8_edge_rule.tcl > $(REV)/metal/w8_edge_rule.log 2>&1 || { tail -20 $(REV)/metal/w8_edge_rule.log; exit 1; }
-	@grep -E '^[0-9:]+ w8_edge_rule:' $(REV)/metal/w8_edge_rule.log | grep -v -E ' tap | free spare | on spare_'
-	cp $(REV)/metal/metal.def $(REV)/final.def
-	cp $(REV)/metal/metal.odb $(REV)/final.odb
-
-# Only the digest comparison, on any database (START) and DEF (START_DEF)
-eco1-digest:
-	set -o pipefail; BUILD_DIR=$(REV) OUT_DIR=$(REV)/digest START=$(or $(START),$(FINAL)) START_DEF=$(or $(START_DEF),$(BUILD)/fix/final.def) DIGEST=derivative/w8/release-1.1.digest DIGEST_ONLY=1 \
-	  $(OPENROAD) flow/w8_edge_rule.tcl | grep -E 'w8_edge_rule|Error'
-
-$(REV_SPEF) &: $(SCRATCH)/eco1_extract.stamp
-	$(call extract,$(REV)/final.odb,final,$(REV))
-
-$(REV)/gds/$(DESIGN).gds: $(SCRATCH)/eco1_gds.stamp
-	@mkdir -p $(REV)/gds
-	BUILD_DIR=$(REV) DEF=$(REV)/final.def $(PYTHON) flow/gds.py > $(REV)/gds/gds.log 2>&1 \
-	  || { tail -20 $(REV)/gds/gds.log; exit 1; }
-	@grep -E '^[0-9:]+ gds:' $(REV)/gds/gds.log
-
-$(REV)/views/$(DESIGN).v: $(SCRATCH)/eco1_views.stamp
-	@mkdir -p $(REV)/views
-	@for view in abstract func shift slow typical fast; do \
-	  BUILD_DIR=$(REV) DATABASE=$(REV)/final.odb SPEF_PREFIX=$(REV)/final OUT_DIR=$(REV)/views VIEW=$$view \
-	    $(OPENROAD) flow/views.tcl > $(REV)/views/views_$$view.log 2>&1 || { tail -20 $(REV)/views/views_$$view.log; exit 1; }; \
-	  grep -E '^[0-9:]+ views:' $(REV)/views/views_$$view.log; \
-	done
-	@for mode in func shift; do \
-	  BUILD_DIR=$(REV) MODE=$$mode DATABASE=$(REV)/final.odb VIEW_SDC=$(REV)/views/$(DESIGN)_$$mode.sdc SCRATCH_SDC=$(SCRATCH)/eco1_sdc_compare_$$mode.sdc \
-	    $(OPENROAD) flow/sdc_compare.tcl > $(REV)/views/sdc_compare_$$mode.log 2>&1 || { tail -20 $(REV)/views/sdc_compare_$$mode.log; exit 1; }; \
-	  grep -E '^[0-9:]+ sdc_compare:' $(REV)/views/sdc_compare_$$mode.log; \
-	done
+.PHONY: signoff-eco1
 
 # Worst-path excerpts of the revision: the usual ones of each mode and
-# corner, the worst paths through the spare cells that the change uses
-# (unused spares carry no path), and those into and out of the invalid
-# bit's output register
+# corner, the worst paths through the cells that the ECO adds, and those
+# into and out of the invalid bit's output register
 .PHONY: eco1-excerpts
 eco1-excerpts: $(REV)/final.odb $(REV_SPEF)
 	$(call worst_paths,$(REV)/final.odb,$(REV)/final,$(REV)/paths)
 	@for check in func:slow:max func:fast:min shift:fast:min; do \
 	  IFS=: read mode corner side <<< "$$check"; \
-	  THROUGH='spare_*' CHECK_DB=$(REV)/final.odb SPEF_PREFIX=$(REV)/final MODE=$$mode CORNER=$$corner SIDE=$$side \
+	  THROUGH='eco1_*' CHECK_DB=$(REV)/final.odb SPEF_PREFIX=$(REV)/final MODE=$$mode CORNER=$$corner SIDE=$$side \
 	    OUT=$(REV)/paths/new_$${mode}_$${corner}_$$side.txt $(OPENROAD) flow/worst_paths.tcl > $(REV)/paths/new_$${mode}_$${corner}_$$side.log 2>&1 \
 	    || { tail -5 $(REV)/paths/new_$${mode}_$${corner}_$$side.log; exit 1; }; \
 	  grep 'paths: worst' $(REV)/paths/new_$${mode}_$${corner}_$$side.log; \
@@ -170,12 +119,11 @@ eco1-excerpts: $(REV)/final.odb $(REV_SPEF)
 	  grep 'paths: worst' $(REV)/paths/$$name.log; \
 	done
 
-# The revision's own scripts and sign-off. The chains are release 1.1's,
-# since the spare flip-flops keep their places in them.
+# The revision's own scripts and sign-off
 signoff-eco1: eco1-synth eco1-gds eco1-views
 	python3 tb/gate/run_reset.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/reset
 	python3 tb/gate/run_latency.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/latency
-	python3 tb/gate/run_scan.py $(REV)/views/$(DESIGN).v $(BUILD)/scan/chains.txt --work $(REV)/gate/scan
+	python3 tb/gate/run_scan.py $(REV)/views/$(DESIGN).v $(REV)/chains.txt --work $(REV)/gate/scan
 	@mkdir -p $(REV)/close
 	@for corner in slow typical fast; do \
 	  BUILD_DIR=$(REV) CHECK_DB=$(REV)/final.odb SPEF_DIR=$(REV) CORNER=$$corner \
@@ -184,6 +132,7 @@ signoff-eco1: eco1-synth eco1-gds eco1-views
 	  sed -n '3,4p' $(REV)/close/clocks_$$corner.txt; \
 	done
 	CHECK_DB=$(REV)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+	$(MAKE) eco1-except
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN)_eco1.toml --record
 
 # Metal-only trial with the spare cells on the final database, judged by

@@ -1,5 +1,5 @@
 # Balaton-SGM sign-off, revision 1 of the derivative: the window-edge rule
-# made switchable in metal from release 1.1's spare cells
+# made switchable by an ECO on the derivative's routed database
 include = "signoff/balaton_sgm_w8.limits.toml"
 design = "build/w8/eco1/design.json"
 
@@ -14,12 +14,19 @@ gds = "build/w8/eco1/gds/balaton_sgm_w8.gds"
 [decks]
 density = true
 
-# The revision is a metal change of release 1.1's final database. Only
-# spare cells take the new function, and they keep their names.
+# The revision is an ECO of the derivative's final database. New sinks and
+# moved cells are listed by the run that makes it.
 [frozen]
 start = "build/w8/fix/final.odb"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a late change that reaches silicon is made in metal alone: spare gates and flip-flops of release 1.1 are rewired and nothing is added, removed, moved or resized"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except list: begin (written by make w8-eco1-except, see flow/frozen_except.tcl)
+except = []
+reason = "not yet written: no ECO run of this revision has ended"
+# except list: end
+
+[[goal]]
+figure = "cells_moved"
+max = 200
 
 # Cost store and line buffers. The layout is made with a run-time copy of
 # the kit's LEF that gives each input pin a gate area, so that antenna
@@ -69,7 +76,7 @@ reason = "the configuration request, its acknowledge and the status toggles each
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg", "u_regs.transfer_edge_valid"]
-reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables; the edge rule's transfer bit, a spare flip-flop named by its output net, is taken by a load enable from the same request"
+reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"
 
 # Bus inputs that no register reads
 [[allow]]

@@ -26,6 +26,8 @@ TIE = "sky130_fd_sc_hd__conb_1"
 FLOP_INPUTS = ("D", "RESET_B", "SET_B")
 # Scan chains are stitched after synthesis, so these ports differ by design
 INSERTED_PORTS = ("scan_in", "scan_out")
+# Spare cells are placed after synthesis and are in no patched netlist
+SPARE_PREFIX = "spare_"
 
 
 def progress(message):
@@ -304,6 +306,8 @@ def main():
     if base.ports.keys() != patched.ports.keys():
         fail("the ports differ between the netlists")
     for name, cell in base.cells.items():
+        if name.startswith(SPARE_PREFIX):
+            continue
         kind = base.kind(name)
         if kind == "gate" and original_gate(base, name) != name:
             gate = original_gate(base, name)

@@ -22,7 +22,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # cases
  
  def case_workload():
-@@ -261,6 +268,32 @@
+@@ -262,6 +269,54 @@
      return case
  
  
@@ -52,15 +52,38 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
++def check_first_column(case):
++    # Every first-column pixel must have a step above the threshold
++    threshold = case["config"][2]
++    steps = [abs(case["left"][y][2] - case["left"][y][1]) for y in range(2, case["height"] - 2)]
++    print("  first-column steps %d to %d, threshold %d" % (min(steps), max(steps), threshold))
++    if min(steps) <= threshold:
++        raise ValueError("a first-column pixel has a step at or below the threshold")
++
++
++def case_edge_first():
++    # bright object from column 2 on a dark background
++    width, height = 33, 12
++    prng = Prng(750)
++    background = Surface(prng, width, height, low=16, high=110)
++    bright = Surface(prng, width, height, low=160, high=239, rectangle=(2, 6, 0, height), disparity=2)
++    scene = Scene(width, height, background, lambda x, y: 24, [bright])
++    left, right = scene.images(prng, 2)
++    return dict(width=width, height=height, left=left, right=right, frame=0,
++                predictions=scene.predictions(), late_rows=set(),
++                config=(penalty_word(27, 43), 15, 49), check=check_first_column)
++
++
  def case_edges():
      width, height = 48, 16
      prng = Prng(909)
-@@ -289,6 +322,8 @@
+@@ -290,6 +345,9 @@
      "limits_max": case_limits_max,
      "limits_p1": case_limits_p1,
      "edges": case_edges,
 +    "edge_zero": case_edge_zero,
 +    "edge_middle": case_edge_middle,
++    "edge_first": case_edge_first,
  }
  
  
@@ -143,7 +166,7 @@ diff -ruN a/model/sgm_model.py b/model/sgm_model.py
  
  # path name, neighbor offset in x and y
  PATHS = (
-@@ -32,6 +33,21 @@
+@@ -36,6 +37,19 @@
      return word & 0xFF
  
  
@@ -155,8 +178,6 @@ diff -ruN a/model/sgm_model.py b/model/sgm_model.py
 +
 +def large_penalty(left_row, x, p2, threshold):
 +    """P2 of output pixel x, halved where the left-image step to x - 1 exceeds the threshold."""
-+    if x == 2:
-+        return p2
 +    if abs(left_row[x] - left_row[x - 1]) > threshold:
 +        return p2 >> 1
 +    return p2
@@ -202,7 +223,7 @@ diff -ruN a/model/sgm_model.py b/model/sgm_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -181,3 +181,84 @@
+@@ -232,3 +232,113 @@
      image = noise_image(width, height, 5)
      beats = model.run_stripe(width, height, image, image, [[255] * 3], set(), 8, 32, 0, disparities=8)
      assert all(120 <= beat.tdata & 0x7F <= 127 for beat in beats)
@@ -233,8 +254,9 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    assert model.large_penalty([0, 0, 0, 60, 20], 4, 32, 39) == 16
 +    assert model.large_penalty(row, 5, 32, 0) == 32
 +
-+    # the first output column keeps P2, and 255 leaves every pixel alone
-+    assert model.large_penalty(row, 2, 32, 0) == 32
++    # the first output column follows its step to x = 1, and 255 leaves every pixel alone
++    assert model.large_penalty(row, 2, 32, 89) == 16
++    assert model.large_penalty(row, 2, 32, 90) == 32
 +    assert all(model.large_penalty([0, 255] * 4, x, 32, 255) == 32 for x in range(2, 7))
 +
 +
@@ -276,14 +298,42 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +
 +    rule = model.large_penalty
 +    near_misses = {
-+        "at or above": lambda row, x, p2, t: p2 if x == 2 else (p2 >> 1 if abs(row[x] - row[x - 1]) >= t else p2),
-+        "first column halved": lambda row, x, p2, t: p2 >> 1 if abs(row[x] - row[x - 1]) > t else p2,
++        "at or above": lambda row, x, p2, t: p2 >> 1 if abs(row[x] - row[x - 1]) >= t else p2,
++        "first column kept": lambda row, x, p2, t: p2 if x == 2 else rule(row, x, p2, t),
 +        "rounded up": lambda row, x, p2, t: (p2 + 1) >> 1 if rule(row, x, p2, t) != p2 else p2,
-+        "right neighbor": lambda row, x, p2, t: p2 if x == 2 else (p2 >> 1 if abs(row[x] - row[x + 1]) > t else p2),
-+        "signed step": lambda row, x, p2, t: p2 if x == 2 else (p2 >> 1 if row[x] - row[x - 1] > t else p2),
++        "right neighbor": lambda row, x, p2, t: p2 >> 1 if abs(row[x] - row[x + 1]) > t else p2,
++        "signed step": lambda row, x, p2, t: p2 >> 1 if row[x] - row[x - 1] > t else p2,
 +    }
-+    for name in ("edge_zero", "edge_middle"):
++    for name in ("edge_zero", "edge_middle", "edge_first"):
 +        case = gen_cases.CASES[name]()
 +        expected = outputs(case, case["config"], rule)
 +        for label, near_miss in near_misses.items():
 +            assert outputs(case, case["config"], near_miss) != expected, (name, label)
++
++
++def test_first_column_halved():
++    # At P1 27, P2 43, U 15 and threshold 49, pixel (2, 5) of edge_first has
++    # confidence 44 with P2' = 21 on its up and upper-right paths, and 57
++    # where the first column keeps P2.
++    import gen_cases
++    case = gen_cases.CASES["edge_first"]()
++    p1, p2 = model.penalty_write(case["config"][0])
++    uniqueness = model.uniqueness_write(case["config"][1])
++    threshold = model.edge_threshold_write(case["config"][2])
++    assert (p1, p2, uniqueness, threshold) == (27, 43, 15, 49)
++    assert all(abs(row[2] - row[1]) > threshold for row in case["left"][2:-2])
++
++    def confidence(rule):
++        saved = model.large_penalty
++        model.large_penalty = rule
++        try:
++            beats = model.run_stripe(case["width"], case["height"], case["left"], case["right"],
++                                     case["predictions"], case["late_rows"], p1, p2, uniqueness,
++                                     case["frame"], threshold=threshold)
++        finally:
++            model.large_penalty = saved
++        return beats[3 * (case["width"] - 4)].tdata >> 8
++
++    rule = model.large_penalty
++    assert confidence(rule) == 44
++    assert confidence(lambda row, x, p2, t: p2 if x == 2 else rule(row, x, p2, t)) == 57

@@ -243,7 +243,7 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
    task automatic drain_outputs();
      int guard;
      guard = 0;
-@@ -2230,29 +2268,37 @@
+@@ -2346,29 +2384,41 @@
      check_status('0, "widths");
    endtask
  
@@ -253,9 +253,9 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
 -    string names [4];
 -    int cases [4];
 -    int stripes [5];
-+    localparam int STRIPES = 9;
-+    string names [6];
-+    int cases [6];
++    localparam int STRIPES = 10;
++    string names [7];
++    int cases [7];
 +    int stripes [STRIPES];
      names[0] = "limits_zero";
      names[1] = "limits_max";
@@ -264,7 +264,8 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
 -    for (int i = 0; i < 4; i++)
 +    names[4] = "edge_zero";
 +    names[5] = "edge_middle";
-+    for (int i = 0; i < 6; i++)
++    names[6] = "edge_first";
++    for (int i = 0; i < 7; i++)
        load_case(names[i], cases[i]);
      for (int i = 0; i < 4; i++)
        stripes[i] = new_stripe(cases[i]);
@@ -272,8 +273,11 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
 +
 +    // Threshold 0, then 48, then 255 and 57 by threshold writes alone
 +    stripes[5] = new_stripe(cases[4]);
-+    for (int i = 6; i < STRIPES; i++)
++    for (int i = 6; i < 9; i++)
 +      stripes[i] = new_stripe(cases[5]);
++
++    // Steps above the threshold in the first output column
++    stripes[9] = new_stripe(cases[6]);
      write_config(cases[0], 1);
      check_registers();
      fork
@@ -288,7 +292,7 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
            if (i == 0)
              dma_stripe(stripes[i]);
            else begin
-@@ -2266,6 +2312,14 @@
+@@ -2382,6 +2432,16 @@
            write_after_row4(stripes[i], cases[(i < 3) ? i + 1 : 3], (i < 3) ? 1 : 0);
            check_registers();
          end
@@ -299,6 +303,8 @@ diff -ruN a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
 +        threshold_after_row4(stripes[6], cases[5], 2);
 +        check_registers();
 +        threshold_after_row4(stripes[7], cases[5], 3);
++        check_registers();
++        write_after_row4(stripes[8], cases[6], 1);
 +        check_registers();
        end
      join

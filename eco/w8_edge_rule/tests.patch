@@ -68,9 +68,9 @@ index 25eb707..318632b 100644
 @@ -194,4 +199,7 @@ every neighbor offset in steps of 4 disparities (-2 to +2, and none for no
  overlap) where the path does not start afresh. For the edge-aware penalty it
  counts the pixels whose P2 is halved, those among them with an odd P2, the
- pixels whose step equals the threshold, and the first-column pixels whose
--step exceeds the threshold but which keep P2.
-+step exceeds the threshold but which keep P2. For ``EDGE_RULE`` it counts the
+ pixels whose step equals the threshold, and the halved pixels of the first
+-output column.
++output column. For ``EDGE_RULE`` it counts the
 +edge winners that the block row and the margin leave valid, whose invalid flag
 +``EDGE_VALID`` therefore decides, and those that ``EDGE_VALID`` = 1 outputs as
 +valid.

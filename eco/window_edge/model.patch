@@ -60,10 +60,10 @@ index 15cfd01..d215d07 100644
  CASES = {
      "workload": case_workload,
      "gaps": case_gaps,
-@@ -324,11 +373,28 @@ CASES = {
-     "edges": case_edges,
+@@ -348,11 +397,28 @@ CASES = {
      "edge_zero": case_edge_zero,
      "edge_middle": case_edge_middle,
+     "edge_first": case_edge_first,
 +    "window_pair": case_window_pair,
 +    "window_late": case_window_late,
 +    "window_first": case_window_first,

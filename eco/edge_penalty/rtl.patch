@@ -151,10 +151,10 @@ diff -ruN a/rtl/sgm_aggregator.sv b/rtl/sgm_aggregator.sv
    assign upper_left_fresh = up_fresh | s5_first_col;
    assign upper_right_fresh = up_fresh | s5_last_col;
  
-+  // halve P2 past a left-image edge, except in the first column
++  // halve P2 past a left-image edge
 +  logic [6:0] s5_p2;
 +
-+  assign s5_p2 = (s5_edge & ~s5_first_col) ? {1'b0, cfg_p2[6:1]} : cfg_p2;
++  assign s5_p2 = s5_edge ? {1'b0, cfg_p2[6:1]} : cfg_p2;
 +
    // run the four path recursions
    sgm_path #(

@@ -438,12 +438,13 @@ sections "Registers", "Revision 1 registers" and "Revision 2 registers".
      - ``T`` [7:0], read and write, resets to 255
      - as revision 1
 
-In revision 1 the large penalty is halved at a pixel whose left-image step
-exceeds ``EDGE_THRESHOLD``. The reset value 255 disables the feature, and the
-outputs are then those of the base. The feature awaits the customer's
-validation on their drive logs, so a driver must leave the threshold at 255
-until then. A driver written for the base writes 0 to the reserved bits of
-``PENALTY`` and does not write 0x010, so it leaves the feature off.
+In revision 1 the large penalty is halved at every output pixel, the first
+column included, whose left-image step exceeds ``EDGE_THRESHOLD``. The reset
+value 255 disables the feature, and the outputs are then those of the base.
+The feature awaits the customer's validation on their drive logs, so a driver
+must leave the threshold at 255 until then. A driver written for the base
+writes 0 to the reserved bits of ``PENALTY`` and does not write 0x010, so it
+leaves the feature off.
 
 Revision 2 outputs a winner at either end of its window as invalid (bit 7 of
 ``m_dsp_tdata``) and records the first such winner of a frame in

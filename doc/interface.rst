@@ -306,8 +306,9 @@ other registers are unchanged.
      - [7:0] ``T``
      - read, write
      - 255
-     - ``P2`` is halved at a pixel whose left-image step exceeds ``T``, and
-       255 disables the feature. A write takes all 8 bits with no clamp.
+     - ``P2`` is halved at every output pixel, the first column included,
+       whose left-image step exceeds ``T``, and 255 disables the feature. A
+       write takes all 8 bits with no clamp.
        Other bits read 0.
 
 A write to ``PENALTY`` leaves the threshold as it is, whatever its bits

@@ -574,7 +574,7 @@ of the pixel and of its left neighbor:
 
 With the threshold T, the large penalty of the pixel is
 
-    P2' = floor(P2 / 2)   where x >= 3 and s > T
+    P2' = floor(P2 / 2)   where s > T
     P2' = P2              otherwise
 
 P2' takes the place of P2 in the recursion of all four paths at that pixel,
@@ -583,8 +583,10 @@ cost are not changed. For example, with T = 48 and P2 = 51, a pixel with
 s = 60 gets P2' = 25 and a pixel with s = 48 keeps 51.
 
 The comparison is strict, so T = 255 never halves and T = 0 halves at every
-step other than 0. The first output column (x = 2) keeps P2, like the left
-path, which starts afresh there because its neighbor is not an output pixel.
+step other than 0. The rule holds in the first output column (x = 2) as
+everywhere else. The step there is taken to column 1, which is not an output
+pixel but has a left luma, and P2' enters the up and upper-right paths of the
+pixel, since its left and upper-left paths start afresh.
 
 The write clamp keeps P1 <= P2, but P1 may exceed P2'. No clamp is applied
 to P1 at a halved pixel, and none is needed. Where P1 > P2', a P1 term
@@ -609,10 +611,12 @@ Implementation
 
 The census unit forms the step at stage 2 from the window registers (row 2,
 columns 2 and 1 of the left window) and compares it with the shadow threshold.
-The flag is registered at stage 3 beside the census codes and carried to
-stage 5 in the aggregator. There it selects P2 or P2 >> 1, and the result
-feeds the P2 register that each path loads on every beat (``s6_p2``). The
-left-path loop, the upper paths and the latency of 11 cycles are unchanged.
+The window shifts on every beat of a line, output or not, so at x = 2 its
+column 1 holds the luma of column 1 of the same line. The flag is registered
+at stage 3 beside the census codes and carried to stage 5 in the aggregator.
+There it alone selects P2 or P2 >> 1, in every column, and the result feeds
+the P2 register that each path loads on every beat (``s6_p2``). The left-path
+loop, the upper paths and the latency of 11 cycles are unchanged.
 
 The threshold register is clocked from the ungated ``hclk`` with a load
 enable, and every other new flip-flop sits on a clock gate of the base, so the
@@ -701,7 +705,8 @@ Verification
 
 The cases of the base are used unchanged. Their files carry no threshold, so
 the testbench leaves it at 255 and checks every output against the expected
-words of the base model. Two cases carry a threshold in each configuration:
+words of the base model. Three cases carry a threshold in each configuration,
+and the ``limits`` run checks them after the base's limit cases:
 
 .. list-table::
    :header-rows: 1
@@ -713,18 +718,25 @@ words of the base model. Two cases carry a threshold in each configuration:
    * - ``edge_zero``
      - 6, 45, 3
      - 0
-     - 419 of 432
+     - 431 of 432
    * - ``edge_middle``
      - 30, 51, 2
      - 48, then 255 and 57, written alone between stripes
-     - 207 of 432 at 48, 187 at 57
+     - 213 of 432 at 48, 192 at 57
+   * - ``edge_first``
+     - 27, 43, 15
+     - 49
+     - 17 of 232, among them all 8 of the first output column
 
-Both cases contain steps equal to the threshold, and pixels in the first
+Each case contains steps equal to the threshold, and pixels in the first
 output column whose step exceeds it. The thresholds 48 and 57 between them
-make every bit of the step decide the comparison at some pixel. The model
-tests show that each case gives other outputs if the comparison is not
-strict, if the first column is halved, if the halving rounds up, or if the
-step is taken to the right or with its sign. The ``registers`` run checks the reset value, reads and
+make every bit of the step decide the comparison at some pixel. In
+``edge_first`` a brighter object begins at x = 2, so every first-column pixel
+has a step above 49, and pixel (2, 5) is output with confidence 44, which
+would be 57 if the first column kept P2. The model tests show that each case
+gives other outputs if the comparison is not strict, if the first column
+keeps P2, if the halving rounds up, or if the step is taken to the right or
+with its sign. The ``registers`` run checks the reset value, reads and
 writes of ``EDGE_THRESHOLD``, that whole writes to ``PENALTY`` leave it at
 255, and that ``hresetn`` returns it to 255.
 
@@ -983,7 +995,7 @@ The census register keeps the right codes of the last 128 columns, as in the
 base, and 8 taps give the costs of positions 0 to 7 at disparities b to
 b + 7. The recursion, the penalty clamps, the start-afresh rules and the sums
 are those of the base over 8 positions, and the edge-aware penalty is that of
-revision 1: P2 is halved at a pixel with x >= 3 whose left-image step exceeds
+revision 1: P2 is halved at every output pixel whose left-image step exceeds
 ``EDGE_THRESHOLD``, and the reset value 255 disables it. The winner i* lies
 within 0 to 7 and the disparity b + i* within 0 to 127, and S2 is taken over
 the positions at least 2 away from i*. An edge winner has i* = 0 or i* = 7,

@@ -518,6 +518,16 @@ adds these cases to its bench:
 The edge-aware penalty revision must check that a ``PENALTY`` write, with 0
 in its reserved bits, leaves the threshold at its reset value of 255.
 
+It must also check the rule in the first output column. In the case
+``edge_first`` (33 x 12, P1 27, P2 43, U 15, threshold 49) a brighter object
+begins at x = 2, so every first-column pixel has a left-image step above 49.
+The ``limits`` run checks every output pixel of its stripe against the model,
+and pixel (2, 5) must come out with confidence 44, from P2' = 21 on its up
+and upper-right paths, where a design that keeps P2 in the first column gives
+57. Revision 1, revision 2, the derivative and its revision 1 all run the case
+(the derivative on its copy written at a window of 8, where the pixel has the
+same confidence).
+
 Each revision's sign-off configuration names the project's SRAM model from
 the revision's copy, as the base's does. The first sign-off runs of both
 revisions (eco1-d, eco2-a) named no model, so their benches ran on the kit's

@@ -687,8 +687,8 @@ register under its own name and adds no clock gate. The flip-flops rise from
      - 64, of them 34 flip-flops
    * - ``u_aggregator``, own logic
      - 26,999
-     - 27,023
-     - 24, of them 2 flip-flops and 7 multiplexers
+     - 27,016
+     - 17, of them 2 flip-flops and the 7-bit select of P2
    * - ``u_census``
      - 1,646
      - 1,275

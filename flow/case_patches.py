@@ -31,13 +31,16 @@ def hand_written(patch_text):
     """The parts of a case patch that the generator does not write (every file but the .mem ones)."""
     lines = patch_text.splitlines(keepends=True)
     parts = []
+    in_hunks = False
     for number, line in enumerate(lines):
         follows = lines[number + 1:number + 3]
         header = line.startswith("--- ") and len(follows) == 2 and follows[0].startswith("+++ ") and follows[1].startswith("@@")
-        if line.startswith("diff ") or (header and not (parts and parts[-1][-1].startswith("diff "))):
+        if line.startswith("diff ") or (header and (not parts or in_hunks)):
             parts.append([])
+            in_hunks = False
         if parts:
             parts[-1].append(line)
+            in_hunks = in_hunks or line.startswith("@@")
     kept = ["".join(part) for part in parts if not re.search(r"(?m)^\+\+\+ \S+\.mem\s*$", "".join(part))]
     return "".join(kept)
 

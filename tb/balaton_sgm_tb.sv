@@ -1471,6 +1471,123 @@ module balaton_sgm_tb;
     check_registers();
   endtask
 
+  // Status event pairs
+
+  localparam int PAIR_TRIES = 20;
+  localparam int PAIR_KINDS = 6;
+  localparam int PAIR_WIDTH = 16;
+
+  // Send a stripe start, its first line of PAIR_WIDTH columns and the idle
+  // cycles after it, then the first columns of the next line
+  task automatic pair_lines(int columns);
+    pixel_beat(16'(random_next()), 1'b0, 2'b01);
+    for (int column = 1; column < PAIR_WIDTH; column++)
+      pixel_beat(16'(random_next()), column == PAIR_WIDTH - 1, 2'b00);
+    repeat (32)
+      pixel_idle();
+    for (int column = 0; column < columns; column++)
+      pixel_beat(16'(random_next()), 1'b0, 2'b00);
+  endtask
+
+  // Raise two status events of one kind on adjacent pix_clk edges, or two
+  // errors on one beat for kind 5, and return the edge of the last beat
+  task automatic pair_events(int kind, output longint last_edge);
+    bit taken;
+    case (kind)
+      // Beats 65 and 66 of a block row, with s_pred_tvalid held high
+      0: begin
+        for (int j = 0; j < 66; j++)
+          dma_beat(8'(random_next()), j == 0, j == 65, taken);
+        last_edge = dma_accept_edge;
+        dma_idle();
+      end
+      // Two row-0 beats back to back, each over a one-beat partial row
+      1: begin
+        dma_beat(8'(random_next()), 1'b1, 1'b0, taken);
+        repeat (3)
+          dma_idle();
+        dma_beat(8'(random_next()), 1'b1, 1'b0, taken);
+        dma_beat(8'(random_next()), 1'b1, 1'b0, taken);
+        last_edge = dma_accept_edge;
+        dma_idle();
+      end
+      // A 65th beat without s_pred_tlast, then a row-0 beat over the partial row
+      2: begin
+        for (int j = 0; j < 65; j++)
+          dma_beat(8'(random_next()), j == 0, 1'b0, taken);
+        dma_beat(8'(random_next()), 1'b1, 1'b0, taken);
+        last_edge = dma_accept_edge;
+        dma_idle();
+      end
+      // Column X-1 of line 1 without s_pix_tlast, then a stripe start with s_pix_tlast
+      3: begin
+        pair_lines(PAIR_WIDTH - 1);
+        pixel_beat(16'(random_next()), 1'b0, 2'b00);
+        pixel_beat(16'(random_next()), 1'b1, 2'b01);
+        last_edge = edge_count + 1;
+        pixel_idle();
+      end
+      // Two stripe starts with s_pix_tlast on adjacent cycles
+      4: begin
+        pixel_beat(16'(random_next()), 1'b1, 2'b01);
+        pixel_beat(16'(random_next()), 1'b1, 2'b01);
+        last_edge = edge_count + 1;
+        pixel_idle();
+      end
+      // A stripe start with s_pix_tlast within line 1, two errors on one beat
+      default: begin
+        pair_lines(6);
+        pixel_beat(16'(random_next()), 1'b1, 2'b01);
+        last_edge = edge_count + 1;
+        pixel_idle();
+      end
+    endcase
+  endtask
+
+  // Each kind of pair after a pixel reset and a random lead, so that the
+  // events fall at random phases of hclk. STATUS is read 20 hclk cycles
+  // after the last beat and must hold the bit every time.
+  task automatic run_status_pairs();
+    string     names [PAIR_KINDS];
+    bit [31:0] bits [PAIR_KINDS];
+    names = '{"beats 65 and 66 of a block row", "two row-0 beats over partial rows",
+              "a 65th beat and a row-0 beat", "column X-1 without tlast and a tlast stripe start",
+              "two tlast stripe starts", "a tlast stripe start within a line"};
+    bits = '{PRED_ERROR, PRED_ERROR, PRED_ERROR, LINE_ERROR, LINE_ERROR, LINE_ERROR};
+    for (int kind = 0; kind < PAIR_KINDS; kind++) begin
+      int kept;
+      kept = 0;
+      for (int trial = 0; trial < PAIR_TRIES; trial++) begin
+        longint  last_edge;
+        realtime last_at;
+        realtime phase;
+        int      id;
+        bit [31:0] value;
+        plan_defaults();
+        pix_reset_pulse();
+        repeat (random_below(40))
+          pixel_idle();
+        pair_events(kind, last_edge);
+        last_at = edge_time(last_edge);
+        phase = last_at - hclk_posedge_time;
+        phase -= HCLK_NS * $floor(phase / HCLK_NS);
+        id = ahb_post(KIND_SLAVE, 1'b0, ADDRESS_STATUS, '0, 3'd2, CHECK_NONE, '0, last_at + 20.0 * HCLK_NS);
+        ahb_wait(id);
+        value = ahb_read_data[id];
+        if (value == bits[kind])
+          kept++;
+        else
+          fail($sformatf("%s, try %0d, last beat %0.2f ns after an hclk edge: STATUS %08h, expected %08h",
+                         names[kind], trial, phase, value, bits[kind]));
+        if (value != 0) begin
+          ahb_write(ADDRESS_STATUS, value);
+          ahb_read_value(ADDRESS_STATUS, '0);
+        end
+      end
+      note($sformatf("%s: bit set in %0d of %0d tries", names[kind], kept, PAIR_TRIES));
+    end
+  endtask
+
   // Runs
 
   // Sustained workload: two 512-column stripes at one pixel per clock
@@ -1976,6 +2093,9 @@ module balaton_sgm_tb;
       drain_outputs();
       check_status(PRED_ERROR, "stripe after the sweeps");
     end
+
+    // Two events of one kind on adjacent edges
+    run_status_pairs();
   endtask
 
   // Line-length errors, prediction errors and underruns

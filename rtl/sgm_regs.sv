@@ -152,44 +152,74 @@ module sgm_regs (
     end
   end
 
-  // Toggle on each event in the pixel domain
+  // Status events of the pixel domain
   logic [2:0] pixel_events;
-  logic [2:0] status_toggle;
+  logic [2:0] status_pending;
+  logic [2:0] status_raised;
+  logic [2:0] status_send;
+  logic       status_req;
+  logic       status_ack_synced;
+  logic       status_start;
 
   assign pixel_events = {evt_pred_error, evt_pred_underrun, evt_line_error};
+  assign status_raised = status_pending | pixel_events;
+  assign status_start = (status_req == status_ack_synced) & (|status_raised);
 
-  // Reset the toggles by hresetn alone, so a pixel reset makes no transition
+  // Keep events until a word carries them. The crossing is reset by hresetn
+  // alone, so a pixel reset makes no transition on it.
   always_ff @(posedge pix_clk or negedge hreset_pix_n) begin
     if (!hreset_pix_n) begin
-      status_toggle <= '0;
+      status_pending <= '0;
+      status_req <= 1'b0;
     end else begin
-      status_toggle <= status_toggle ^ pixel_events;
+      status_pending <= status_start ? '0 : status_raised;
+      status_req <= status_req ^ status_start;
     end
   end
 
-  // Detect toggle changes on hclk
-  logic [2:0] status_synced;
-  logic [2:0] status_seen;
-  logic [2:0] status_change;
+  // Status word, held from the request until the acknowledge returns
+  logic status_send_clk;
 
-  sgm_sync #(
-    .WIDTH (3)
-  ) u_status_sync (
+  sgm_clock_gate u_status_send_gate (
+    .clk     (pix_clk),
+    .enable  (status_start),
+    .scan_en (scan_en),
+    .gclk    (status_send_clk)
+  );
+
+  always_ff @(posedge status_send_clk) begin
+    status_send <= status_raised;
+  end
+
+  // Take the word on a change of the request
+  logic status_req_synced;
+  logic status_ack;
+  logic status_take;
+
+  sgm_sync u_status_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (status_toggle),
-    .q     (status_synced)
+    .d     (status_req),
+    .q     (status_req_synced)
   );
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      status_seen <= '0;
+      status_ack <= 1'b0;
     end else begin
-      status_seen <= status_synced;
+      status_ack <= status_req_synced;
     end
   end
 
-  assign status_change = status_synced ^ status_seen;
+  assign status_take = status_req_synced ^ status_ack;
+
+  // Acknowledge back to pix_clk
+  sgm_sync u_status_ack_sync (
+    .clk   (pix_clk),
+    .rst_n (hreset_pix_n),
+    .d     (status_ack),
+    .q     (status_ack_synced)
+  );
 
   // Sticky status, an event wins over a clear in the same cycle
   logic       status_clk;
@@ -200,7 +230,7 @@ module sgm_regs (
 
   sgm_clock_gate u_status_gate (
     .clk     (hclk),
-    .enable  (write_status | (|status_change)),
+    .enable  (write_status | status_take),
     .scan_en (scan_en),
     .gclk    (status_clk)
   );
@@ -209,7 +239,7 @@ module sgm_regs (
     if (!hresetn) begin
       status_flags <= '0;
     end else begin
-      status_flags <= (status_flags & ~status_clear) | status_change;
+      status_flags <= (status_flags & ~status_clear) | (status_send & {3{status_take}});
     end
   end
 

@@ -1320,7 +1320,7 @@ module balaton_sgm_tb;
 
   // Status events and resets
 
-  // Raise one event of each STATUS bit, so that each status toggle changes once
+  // Raise one event of each STATUS bit, each carried by a status word of its own
   task automatic raise_status_events(int c);
     int stripe;
     bit taken;
@@ -1411,12 +1411,12 @@ module balaton_sgm_tb;
     check_registers();
   endtask
 
-  // Status toggles resting at 1 across a pixel reset at several phases of hclk
+  // Status request resting at 1 across a pixel reset at several phases of hclk
   task automatic run_status_pix_resets(int c);
     for (int round = 0; round < 6; round++) begin
       realtime phase;
 
-      // Leave every toggle at 1 and clear the sticky bits
+      // Leave the request at 1 after an odd number of words and clear the sticky bits
       raise_status_events(c);
       if (round > 0)
         raise_status_events(c);
@@ -1432,7 +1432,7 @@ module balaton_sgm_tb;
           #(phase);
           while (near_edge($realtime) || near_edge($realtime + RESET_LENGTH_NS))
             #(0.37);
-          note($sformatf("pix_rst_n falls %0.1f ns after an hclk edge, status toggles at 1", $realtime - hclk_posedge_time));
+          note($sformatf("pix_rst_n falls %0.1f ns after an hclk edge, status request at 1", $realtime - hclk_posedge_time));
           pix_reset_pulse();
         end
       join
@@ -1440,7 +1440,7 @@ module balaton_sgm_tb;
     check_status('0, "status after pixel resets");
   endtask
 
-  // Status toggles left at 1 by events just before hresetn, or long before it
+  // Status request left at 1 by events just before hresetn, or long before it
   task automatic run_status_bus_resets(int c);
     realtime delays [7];
     delays = '{700.0, 8.0, 23.0, 41.0, 57.0, 76.0, 118.0};
@@ -1564,6 +1564,10 @@ module balaton_sgm_tb;
         int      id;
         bit [31:0] value;
         plan_defaults();
+
+        // Start the reset after a rising edge, clear of the falling edge at which the monitor samples
+        @(posedge pix_clk);
+        #(1.0);
         pix_reset_pulse();
         repeat (random_below(40))
           pixel_idle();

@@ -323,10 +323,10 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
 +    end
 +  end
 +
-   // Toggle on each event in the pixel domain
+   // Status events of the pixel domain
    logic [2:0] pixel_events;
-   logic [2:0] status_toggle;
-@@ -231,6 +251,9 @@
+   logic [2:0] status_pending;
+@@ -261,6 +281,9 @@
      if (read_status) begin
        read_word = {29'd0, status_flags};
      end
@@ -336,7 +336,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
    end
  
    sgm_clock_gate u_read_gate (
-@@ -262,7 +285,7 @@
+@@ -292,7 +315,7 @@
        transfer_pending <= 1'b1;
        transfer_req <= 1'b0;
      end else begin
@@ -345,7 +345,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
        if (transfer_start) begin
          transfer_req <= 1'b1;
        end else if (transfer_ack_synced) begin
-@@ -276,6 +299,7 @@
+@@ -306,6 +329,7 @@
    logic [6:0] transfer_p1;
    logic [6:0] transfer_p2;
    logic [7:0] transfer_uniqueness;
@@ -353,7 +353,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
  
    sgm_clock_gate u_transfer_gate (
      .clk     (hclk),
-@@ -288,6 +312,7 @@
+@@ -318,6 +342,7 @@
      transfer_p1 <= penalty_p1;
      transfer_p2 <= penalty_p2;
      transfer_uniqueness <= uniqueness_margin;
@@ -361,7 +361,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
    end
  
    // Request into the pixel domain
-@@ -327,6 +352,7 @@
+@@ -357,6 +382,7 @@
    logic [6:0] taken_p1;
    logic [6:0] taken_p2;
    logic [7:0] taken_uniqueness;
@@ -369,7 +369,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
  
    sgm_clock_gate u_taken_gate (
      .clk     (pix_clk),
-@@ -340,10 +366,12 @@
+@@ -370,10 +396,12 @@
        taken_p1 <= P1_RESET;
        taken_p2 <= P2_RESET;
        taken_uniqueness <= UNIQUENESS_RESET;
@@ -382,7 +382,7 @@ diff -ruN a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
      end
    end
  
-@@ -362,10 +390,12 @@
+@@ -392,10 +420,12 @@
        cfg_p1 <= P1_RESET;
        cfg_p2 <= P2_RESET;
        cfg_uniqueness <= UNIQUENESS_RESET;

@@ -47,7 +47,7 @@ index 1c84ead..add5789 100644
      .m_dsp_tvalid   (m_dsp_tvalid),
      .m_dsp_tlast    (m_dsp_tlast),
 diff --git a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
-index caded90..2ae361a 100644
+index eefec2f..5b0f140 100644
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
 @@ -27,6 +27,7 @@ module sgm_regs (
@@ -104,10 +104,10 @@ index caded90..2ae361a 100644
 +    end
 +  end
 +
-   // Pass only the first window-edge event of a frame. Such events can come
-   // on adjacent pixels, and two toggles within one hclk period would cancel.
+   // Pass only the first window-edge event of a frame, so that the bit
+   // records frames and a clearing write holds until the next frame.
    logic window_edge_seen;
-@@ -253,6 +282,7 @@ module sgm_regs (
+@@ -283,6 +312,7 @@ module sgm_regs (
    // Read data, loaded in the wait state
    logic        read_clk;
    logic [31:0] read_word;
@@ -115,7 +115,7 @@ index caded90..2ae361a 100644
  
    always_comb begin
      read_word = '0;
-@@ -273,6 +303,10 @@ module sgm_regs (
+@@ -303,6 +333,10 @@ module sgm_regs (
      end
    end
  
@@ -126,7 +126,7 @@ index caded90..2ae361a 100644
    sgm_clock_gate u_read_gate (
      .clk     (hclk),
      .enable  (~hreadyout),
-@@ -284,7 +318,7 @@ module sgm_regs (
+@@ -314,7 +348,7 @@ module sgm_regs (
      if (!hresetn) begin
        hrdata <= '0;
      end else begin
@@ -135,7 +135,7 @@ index caded90..2ae361a 100644
      end
    end
  
-@@ -302,7 +336,7 @@ module sgm_regs (
+@@ -332,7 +366,7 @@ module sgm_regs (
        transfer_pending <= 1'b1;
        transfer_req <= 1'b0;
      end else begin
@@ -144,7 +144,7 @@ index caded90..2ae361a 100644
        if (transfer_start) begin
          transfer_req <= 1'b1;
        end else if (transfer_ack_synced) begin
-@@ -332,6 +366,14 @@ module sgm_regs (
+@@ -362,6 +396,14 @@ module sgm_regs (
      transfer_edge_threshold <= edge_threshold;
    end
  
@@ -159,7 +159,7 @@ index caded90..2ae361a 100644
    // Request into the pixel domain
    logic transfer_req_synced;
    logic taken_ack;
-@@ -392,6 +434,16 @@ module sgm_regs (
+@@ -422,6 +464,16 @@ module sgm_regs (
      end
    end
  
@@ -176,7 +176,7 @@ index caded90..2ae361a 100644
    // Shadows, loaded at the stripe's row 4
    logic shadow_clk;
  
-@@ -416,4 +468,15 @@ module sgm_regs (
+@@ -446,4 +498,15 @@ module sgm_regs (
      end
    end
  

@@ -1,14 +1,3 @@
---- a/tests/formal/prove_reset_mutants.py
-+++ b/tests/formal/prove_reset_mutants.py
-@@ -13,7 +13,7 @@
- 
- RTL_FILES = ["sgm_pkg.sv", "sgm_clock_gate.sv", "sgm_reset_sync.sv", "sgm_sync.sv", "sgm_regs.sv"]
- 
--STATUS_SYNC_INSTANCE = "  sgm_sync #(\n    .WIDTH (3)\n  ) u_status_sync ("
-+STATUS_SYNC_INSTANCE = "  sgm_sync #(\n    .WIDTH (4)\n  ) u_status_sync ("
- 
- SYNC_BRANCHES = """      first_stage <= '0;
-       second_stage <= '0;
 --- a/tests/formal/regs_miter.sv
 +++ b/tests/formal/regs_miter.sv
 @@ -17,7 +17,9 @@

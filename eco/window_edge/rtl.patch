@@ -60,7 +60,7 @@ index 9619033..1c84ead 100644
  
  endmodule
 diff --git a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
-index e88e8b7..caded90 100644
+index d3e7ee8..eefec2f 100644
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
 @@ -22,6 +22,8 @@ module sgm_regs (
@@ -72,12 +72,12 @@ index e88e8b7..caded90 100644
    output logic [6:0]  cfg_p1,
    output logic [6:0]  cfg_p2,
    output logic [7:0]  cfg_uniqueness,
-@@ -172,11 +174,26 @@ module sgm_regs (
+@@ -172,16 +174,31 @@ module sgm_regs (
      end
    end
  
-+  // Pass only the first window-edge event of a frame. Such events can come
-+  // on adjacent pixels, and two toggles within one hclk period would cancel.
++  // Pass only the first window-edge event of a frame, so that the bit
++  // records frames and a clearing write holds until the next frame.
 +  logic window_edge_seen;
 +  logic window_edge_first;
 +
@@ -91,35 +91,25 @@ index e88e8b7..caded90 100644
 +    end
 +  end
 +
-   // Toggle on each event in the pixel domain
+   // Status events of the pixel domain
 -  logic [2:0] pixel_events;
--  logic [2:0] status_toggle;
+-  logic [2:0] status_pending;
+-  logic [2:0] status_raised;
+-  logic [2:0] status_send;
 +  logic [3:0] pixel_events;
-+  logic [3:0] status_toggle;
++  logic [3:0] status_pending;
++  logic [3:0] status_raised;
++  logic [3:0] status_send;
+   logic       status_req;
+   logic       status_ack_synced;
+   logic       status_start;
  
 -  assign pixel_events = {evt_pred_error, evt_pred_underrun, evt_line_error};
 +  assign pixel_events = {window_edge_first, evt_pred_error, evt_pred_underrun, evt_line_error};
+   assign status_raised = status_pending | pixel_events;
+   assign status_start = (status_req == status_ack_synced) & (|status_raised);
  
-   // Reset the toggles by hresetn alone, so a pixel reset makes no transition
-   always_ff @(posedge pix_clk or negedge hreset_pix_n) begin
-@@ -188,12 +205,12 @@ module sgm_regs (
-   end
- 
-   // Detect toggle changes on hclk
--  logic [2:0] status_synced;
--  logic [2:0] status_seen;
--  logic [2:0] status_change;
-+  logic [3:0] status_synced;
-+  logic [3:0] status_seen;
-+  logic [3:0] status_change;
- 
-   sgm_sync #(
--    .WIDTH (3)
-+    .WIDTH (4)
-   ) u_status_sync (
-     .clk   (hclk),
-     .rst_n (hresetn),
-@@ -213,10 +230,10 @@ module sgm_regs (
+@@ -243,10 +260,10 @@ module sgm_regs (
  
    // Sticky status, an event wins over a clear in the same cycle
    logic       status_clk;
@@ -133,7 +123,16 @@ index e88e8b7..caded90 100644
  
    sgm_clock_gate u_status_gate (
      .clk     (hclk),
-@@ -249,7 +266,7 @@ module sgm_regs (
+@@ -259,7 +276,7 @@ module sgm_regs (
+     if (!hresetn) begin
+       status_flags <= '0;
+     end else begin
+-      status_flags <= (status_flags & ~status_clear) | (status_send & {3{status_take}});
++      status_flags <= (status_flags & ~status_clear) | (status_send & {4{status_take}});
+     end
+   end
+ 
+@@ -279,7 +296,7 @@ module sgm_regs (
        read_word = {24'd0, uniqueness_margin};
      end
      if (read_status) begin

@@ -13,7 +13,7 @@ HERE = Path(__file__).resolve().parent
 
 RTL_FILES = ["sgm_pkg.sv", "sgm_clock_gate.sv", "sgm_reset_sync.sv", "sgm_sync.sv", "sgm_regs.sv"]
 
-STATUS_SYNC_INSTANCE = "  sgm_sync #(\n    .WIDTH (3)\n  ) u_status_sync ("
+STATUS_SYNC_INSTANCE = "  sgm_sync u_status_sync ("
 
 SYNC_BRANCHES = """      first_stage <= '0;
       second_stage <= '0;
@@ -66,7 +66,7 @@ def mutant_source(mutant):
                             "  always_ff @(posedge clk) begin\n    first_stage <= d;\n  end\n\n  assign q = second_stage;",
                             "sgm_sync output")
         regs = replace_once(regs, STATUS_SYNC_INSTANCE,
-                            STATUS_SYNC_INSTANCE.replace("sgm_sync #(", "sgm_sync_first_unreset #("),
+                            STATUS_SYNC_INSTANCE.replace("sgm_sync ", "sgm_sync_first_unreset "),
                             "u_status_sync")
         return regs + "\n" + sync
 

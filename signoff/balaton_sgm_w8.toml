@@ -55,13 +55,18 @@ reason = "the bus reset is released synchronously to hclk, resets the bus regist
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.transfer_req", "u_regs.taken_ack", "u_regs.status_toggle[*]_reg"]
-reason = "the configuration request, its acknowledge and the status toggles each change once per handshake and cross through two stages"
+from = ["u_regs.transfer_req", "u_regs.taken_ack", "u_regs.status_req", "u_regs.status_ack"]
+reason = "the configuration and status requests and their acknowledges change only after the other side has answered the last change, so each level is held until it has crossed two stages"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg"]
 reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_send[*]_reg"]
+reason = "the status word is loaded only when the status request changes and is held until the acknowledge of that change returns, and the status bits take it only in the hclk cycle in which the synchronized request has changed"
 
 # Bus inputs that no register reads
 [[allow]]

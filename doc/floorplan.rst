@@ -399,8 +399,8 @@ ss_100C_1v60 by 0.8 x 4.59 + 1.0 = 4.67 ns.
 
 The registers on port paths are held to their clock's mean arrival as in
 the base. In the derivative the pixel-side registers of the register block
-(the taken values and status toggles) sit behind the block's transfer clock
-gate about 2.7 mm from the clock pin. The first build (run w8-1) put a
+(the taken values and the pixel side of the status crossing) sit behind the
+block's transfer clock gate about 2.7 mm from the clock pin. The first build (run w8-1) put a
 buffer on the gate's output for each late register, and with 22 of them the
 gate drove 27 pins and every one of them arrived 0.45 to 0.6 ns after the
 mean of 4.57 ns. Late registers behind a clock gate now share a clone of

@@ -424,6 +424,11 @@ Where requests meet
    * - write 1 to a ``STATUS`` bit in the ``hclk`` cycle in which a new event
        of that bit arrives
      - the bit stays set
+   * - status events on adjacent ``pix_clk`` edges, of one kind or of
+       several
+     - every bit is set. Events that come while a status word is in flight
+       set their bits with the next word, at most 5 ``pix_clk`` and 8
+       ``hclk`` cycles after their beat.
    * - winners at a window end on adjacent pixels, or many in one frame
        (revision 2)
      - ``WINDOW_EDGE`` is set once. After a clearing write, later ones of
@@ -445,9 +450,14 @@ Where requests meet
    * - register access while ``pix_rst_n`` alone is low
      - taken as usual; the configuration reaches the pixel domain after the
        release
-   * - status event while ``hresetn`` is low, or in the first two
-       ``pix_clk`` edges after it rises
-     - lost
+   * - status event while ``hresetn`` is low or just after it rises,
+       counted by the ``pix_clk`` edge that samples the beat (for an edge
+       winner of revision 2, its output beat)
+     - lost while ``hresetn`` is low. After the rise, a line error from a
+       beat at the first edge is lost and from the second edge on is
+       recorded, an underrun or a prediction error is recorded from the
+       first edge, and an edge winner is lost at the first three edges and
+       recorded from the fourth.
    * - stripe's input row 4 while ``hresetn`` is low
      - the stripe runs on the reset values
    * - prediction beat with ``s_pred_tuser`` while the next slot fills

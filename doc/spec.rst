@@ -247,7 +247,7 @@ bypassed.
      - Resets
      - Minimum length
    * - ``hresetn``
-     - registers, status bits, the configuration crossing on both sides, the status toggles on both sides
+     - registers, status bits, the configuration crossing on both sides, the status crossing on both sides
      - 4 ``hclk`` and 4 ``pix_clk`` cycles
    * - ``pix_rst_n``
      - pixel pipeline, intake, shadows, the configuration crossing on both sides
@@ -258,10 +258,10 @@ during a reset. The minimum length covers the
 synchronization of the reset into both domains, so that every crossing flip-flop
 sees it.
 
-The status toggles and their ``hclk`` receivers are reset by ``hresetn``
-alone. A pixel reset then makes no transition on a status crossing, which
-would otherwise read as an event at an edge where the toggle and the reset
-resolve one cycle apart.
+Both sides of the status crossing are reset by ``hresetn`` alone. A pixel
+reset then makes no transition on the status request, which would otherwise
+read as a status word and set bits that no event raised, and events that the
+pixel side holds are still recorded.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -290,11 +290,41 @@ values.
 Status crossing
 ~~~~~~~~~~~~~~~
 
-Each status event toggles a flip-flop in the pixel domain. The toggle is
-synchronized to ``hclk``, and a change sets the sticky bit. Base events are
-many cycles apart. An event that can recur on adjacent pixels (the
-window-edge rejection of a later revision) must toggle only when a per-frame
-flag is first set, so that two toggles never fall within one ``hclk`` period.
+Status events cross to ``hclk`` as a word with one bit for each ``STATUS``
+bit, under a request and acknowledge that change once for each word
+(``status_req`` and ``status_ack``). The pixel side keeps each event as a
+pending bit until a word carries it. When the last word has been
+acknowledged, the first pending bit or event loads the word with every
+pending bit and event of that cycle, clears them and changes the request.
+The ``hclk`` side synchronizes the request through two stages. At the edge
+after the synchronized request changes, it ORs the word into the sticky bits
+and changes the acknowledge, which returns through two stages. The word is
+held from the change of the request until the acknowledge returns, and
+events that come meanwhile wait as pending bits for the next word. No event is therefore
+lost, whatever the spacing of the events and the phase of the clocks, and
+several events of one bit between two words set it once. An event and a
+clearing write in the same ``hclk`` cycle leave the bit set.
+
+A base event sets its bit at most 5 ``pix_clk`` and 8 ``hclk`` cycles after
+the beat that raises it, and at most 2 ``pix_clk`` and 4 ``hclk`` cycles
+when no word is in flight. The crossing takes a line error one ``pix_clk``
+edge after its beat and an underrun or a prediction error two edges after
+it. A change passes a synchronizer within three cycles of its clock, one of
+them for the first stage to resolve, and acts at the next edge, so an idle
+crossing sets the bit within 4 ``hclk`` cycles of taking the event. A word
+that is in flight when the event is taken was loaded at least one
+``pix_clk`` edge earlier. Its acknowledge changes within 4 ``hclk`` cycles
+of that load, and the next word starts within 4 ``pix_clk`` cycles of that
+change, at most 4 ``hclk`` and 3 ``pix_clk`` cycles after the event is
+taken. That word sets the bit within 4 more ``hclk`` cycles.
+
+The pixel side of the crossing leaves ``hresetn`` at the second ``pix_clk``
+edge after its rise, so an event that the crossing takes while ``hresetn``
+is low or at one of the first two edges after the rise is lost. A line
+error from a beat sampled at the first ``pix_clk`` edge after the rise is
+lost, and from the second edge on it is recorded. An underrun or a
+prediction error from a beat sampled at any edge after the rise is
+recorded.
 
 Test
 ----
@@ -678,8 +708,8 @@ register under its own name and adds no clock gate. The flip-flops rise from
      - Revision 1 cells
      - Added
    * - ``u_regs``
-     - 297
-     - 361
+     - 309
+     - 373
      - 64, of them 34 flip-flops
    * - ``u_aggregator``, own logic
      - 26,999
@@ -770,27 +800,32 @@ before its first output pixel does not begin one.
 
 The pixel domain keeps a flag (``window_edge_seen``), which the first edge
 winner of a frame sets and the first beat of the next frame clears. Only the
-edge winner that sets the flag toggles the status crossing, so that edge
-winners on adjacent pixels cannot cancel. An edge winner on the first beat of
-a frame belongs to the new frame. ``WINDOW_EDGE`` is set at most 4 ``hclk``
-cycles after the output beat of that edge winner. It is cleared by writing 1,
-and an event wins over a clearing write in the same cycle, as for the other
-status bits.
+edge winner that sets the flag is a status event, so that the bit records
+frames. An edge winner on the first beat of a frame belongs to the new frame.
+The status crossing takes an edge winner at the edge that loads its output
+register, one edge before its output beat. ``WINDOW_EDGE`` is therefore set
+at most 4 ``hclk`` cycles after the output beat of that edge winner when no
+status word is in flight, and at most 2 ``pix_clk`` and 8 ``hclk`` cycles
+after it otherwise. It is cleared by writing 1, and an event wins over a
+clearing write in the same cycle, as for the other status bits.
 
 Because the flag is kept per frame, later edge winners of a frame do not set
 the bit again after a clearing write in that frame. To learn which frames had
 an edge winner, you should read and clear ``WINDOW_EDGE`` once per frame,
 between the last output beat of one frame and the first of the next. A read
-whose data phase ends at least 5 ``hclk`` cycles after that last beat sees
+whose data phase ends at least 12 ``hclk`` cycles after that last beat sees
 every edge winner of the frame.
 
 The flag is cleared by either reset: by ``pix_rst_n`` with the pixel
 pipeline, and by ``hresetn`` through its synchronizer into the pixel domain.
-The status toggle and its receivers keep the rule of the base and are reset
-by ``hresetn`` alone. After a reset of either domain in mid-frame, the next
-edge winner of that frame sets ``WINDOW_EDGE`` again. An edge winner while
-``hresetn`` is low, or in the first two ``pix_clk`` edges after it rises, is
-lost, and the flag then stays clear so that the next one is recorded.
+The status crossing keeps the rule of the base and is reset by ``hresetn``
+alone. After a reset of either domain in mid-frame, the next edge winner of
+that frame sets ``WINDOW_EDGE`` again. The flag and the pixel side of the
+crossing leave ``hresetn`` at the second ``pix_clk`` edge after its rise. An
+edge winner whose output beat is sampled while ``hresetn`` is low or at one
+of the first three ``pix_clk`` edges after the rise is therefore lost, and
+the flag then stays clear so that the next one is recorded. From the fourth
+edge on, an edge winner is recorded.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -801,7 +836,7 @@ and ``s9_second``). The edge term is decoded from ``s9_position`` alone and
 joins the cone of ``m_dsp_tdata[7]``, and the winner adds no register. The
 same term, gated by ``s9_out``, is passed to the register block as the event
 (``evt_window_edge``) together with the frame start (``frame_start``), and
-the flag sits there beside the status toggles. The change adds six
+the flag sits there beside the status crossing. The change adds four
 flip-flops:
 
 .. list-table::
@@ -813,28 +848,25 @@ flip-flops:
    * - ``u_regs.window_edge_seen``
      - ``pix_clk``
      - either reset
-   * - ``u_regs.status_toggle[3]``
+   * - ``u_regs.status_pending[3]``
      - ``pix_clk``
      - ``hresetn``, synchronized
-   * - ``u_regs.u_status_sync.first_stage[3]``, ``second_stage[3]``
-     - ``hclk``
-     - ``hresetn``
-   * - ``u_regs.status_seen[3]``
-     - ``hclk``
-     - ``hresetn``
+   * - ``u_regs.status_send[3]``
+     - ``pix_clk``, through ``u_status_send_gate``
+     - none
    * - ``u_regs.status_flags[3]``
-     - ``hclk``
+     - ``hclk``, through ``u_status_gate``
      - ``hresetn``
 
 In the synthesis of the patched copy with ``flow/synth.tcl``, the register
-block grows from 361 to 382 cells, the six flip-flops included, and the
+block grows from 373 to 393 cells, the four flip-flops included, and the
 winner from 5,187 to 5,189 cells.
 Each new flip-flop is clocked like its neighbors in the same register
-(``pix_clk``, ``hclk`` or the clock of ``u_status_gate``), so it can join an
-existing clock leaf. The two ``pix_clk`` flip-flops join chains 0 to 4 and
-the four ``hclk`` flip-flops join chain 5. Bit 3 of the status toggle is one
-more bit of the existing status crossing, so the crossing rules of the base
-cover it.
+(``pix_clk`` or the clock of ``u_status_send_gate`` or ``u_status_gate``), so
+it can join an existing clock leaf. The three ``pix_clk`` flip-flops join
+chains 0 to 4 and the ``hclk`` flip-flop joins chain 5. Bit 3 of the status
+word is one more bit of the existing status crossing, under the same request
+and acknowledge, so the crossing rules of the base cover it.
 
 Verification
 ~~~~~~~~~~~~
@@ -852,7 +884,7 @@ so the cases below run at the end of ``test=w1c``.
 
 Note that the clear of ``window_edge_seen`` at the frame start cannot be
 seen at the ports. The first beat of a frame is an edge winner, so it sets
-the flag and toggles the crossing with or without that clear, and a mutant
+the flag and raises a status event with or without that clear, and a mutant
 that removes it survives the bench.
 
 .. list-table::
@@ -862,7 +894,7 @@ that removes it survives the bench.
      - Checks
      - ``WINDOW_EDGE``
    * - ``window_pair`` twelve times, each a new frame
-     - two adjacent edge winners, with the first toggle placed across the
+     - two adjacent edge winners, with the first event placed across the
        ``hclk`` period in steps of 1.7 ns
      - set each time
    * - ``window_pair`` fourteen times, each a new frame

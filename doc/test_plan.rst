@@ -24,18 +24,19 @@ Bench runs
      - ``pix_rst_n`` alone in mid-traffic after an odd number of writes, the
        DMA restarted at the next stripe, a stripe start and a register access
        in the first cycles allowed after the release, resets during a
-       configuration transfer, and status toggles at 1 across the reset
+       configuration transfer, and the status request at 1 across the reset
    * - ``test=h_reset_even``
      - ``hresetn`` alone in mid-traffic after an even number of writes, an
        access in the first ``hclk`` cycle after release, resets during a
-       transfer, and status toggles at 1 across the reset
+       transfer, and the status request at 1 across the reset
    * - ``test=both_resets`` (two seeds)
      - both resets together from a random start, at their minimum length
    * - ``test=config_phase``
      - configuration writes in every cycle phase around a stripe start and
        around the first beat of input row 4
    * - ``test=w1c``
-     - clearing writes swept across a new event of each status bit
+     - clearing writes swept across a new event of each status bit, and
+       status events on adjacent edges (below)
    * - ``test=errors``
      - every line-length error, prediction errors, underruns with late rows,
        a late block row 0, a stripe's row 0 found at a later move-on, and
@@ -48,6 +49,41 @@ Bench runs
    * - ``test=registers``
      - the register map, reserved bits and addresses, non-word accesses and
        random transfers
+
+Status event pairs
+~~~~~~~~~~~~~~~~~~
+
+At the end of ``test=w1c`` the bench raises two events of one status bit on
+adjacent ``pix_clk`` edges, in each of the five ways below, and one beat
+with two errors. Each input is tried 20 times, each after a pixel reset and
+a lead of 0 to 39 idle cycles, so that the last beat falls at a random phase
+of ``hclk``. ``STATUS`` is read 20 ``hclk`` cycles after the last beat, must
+hold exactly the expected bit in every try, and is then cleared. The run
+prints the count of tries that set the bit for each input. A crossing that
+carries each event as a toggle sets the bit of a pair in only 11 to 17 of 20
+tries, and the beat with two errors in all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Bit
+   * - a block row of 66 beats with ``s_pred_tvalid`` held high, beats 65
+       and 66 taken at adjacent edges
+     - ``PRED_ERROR``
+   * - a one-beat partial row, then two ``s_pred_tuser`` beats back to back
+     - ``PRED_ERROR``
+   * - 64 beats and a 65th without ``s_pred_tlast``, then a ``s_pred_tuser``
+       beat that replaces the row
+     - ``PRED_ERROR``
+   * - column X-1 of line 1 without ``s_pix_tlast``, then a stripe start
+       with ``s_pix_tlast`` on the next cycle
+     - ``LINE_ERROR``
+   * - two stripe starts with ``s_pix_tlast`` on adjacent cycles
+     - ``LINE_ERROR``
+   * - a stripe start with ``s_pix_tlast`` within line 1 (two errors on one
+       beat)
+     - ``LINE_ERROR``
 
 Gate-level scripts
 ------------------
@@ -170,13 +206,13 @@ are listed below by their number in ``mutants/mutants.csv``.
    * - Mutant
      - Change
      - Outcome
-   * - 0
+   * - 1
      - ``u_regs.u_status_sync.first_stage`` is never reset
      - proved equal to the RTL at the ports of ``sgm_regs``
    * - 93
      - ``u_regs.taken_ack`` is never reset
      - proved equal to the RTL at the ports of ``sgm_regs``
-   * - 100
+   * - 101
      - ``u_aggregator.u_cost_store.s8_write`` is stuck at 1
      - proved equal to the RTL in every word that a path reads, in the base
        and in the derivative
@@ -189,8 +225,8 @@ Reset mutants
 ~~~~~~~~~~~~~
 
 Both reset mutants turn a flip-flop whose input is held at 0 by the same
-reset into one that loads that input at every clock edge. The status toggles
-are cleared by ``hresetn``, and the synchronized request is cleared by the
+reset into one that loads that input at every clock edge. The status request
+is cleared by ``hresetn``, and the synchronized request is cleared by the
 crossing reset of ``taken_ack``. The mutant therefore differs from the RTL only
 between the assertion of a reset and the next edge of its clock. The
 specification's minimum reset length of 4 ``hclk`` and 4 ``pix_clk`` cycles,
@@ -199,7 +235,7 @@ cannot see the difference at any port.
 
 ``tests/formal/prove_reset_mutants.py`` proves this with SBY. It writes each
 mutant as a renamed copy of ``rtl/sgm_regs.sv`` (and of ``rtl/sgm_sync.sv`` for
-mutant 0), places the copy beside the unchanged ``sgm_regs`` in
+mutant 1), places the copy beside the unchanged ``sgm_regs`` in
 ``tests/formal/regs_miter.sv`` and proves that every output of the two is
 equal in every solver step (``multiclock on``, ``abc pdr``). The miter makes
 these assumptions:
@@ -235,19 +271,19 @@ expected. The whole run takes about 100 s and gave these results:
      - both covers reached, at steps 13 and 20
    * - prove, unchanged copy, 4 edges
      - PASS
-   * - prove, mutant 0, 4 edges
+   * - prove, mutant 1, 4 edges
      - PASS
    * - prove, mutant 93, 4 edges
      - PASS
-   * - prove, mutant 0, 0 edges
+   * - prove, mutant 1, 0 edges
      - FAIL as expected, ``hrdata`` differs
    * - prove, mutant 93, 0 edges
-     - FAIL as expected, ``cfg_p1`` and ``cfg_p2`` differ
+     - FAIL as expected, ``cfg_p1``, ``cfg_p2`` and ``cfg_uniqueness`` differ
 
 Memory-guard mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Mutants 9, 100 and 104 remove the guards that keep an SRAM macro from
+Mutants 9, 101 and 106 remove the guards that keep an SRAM macro from
 reading and writing one address at the same rising edge. The specification
 forbids such a cycle, because the macro's read data are undefined in it. The
 kit's behavioral model only prints a warning and returns the old or the new
@@ -264,7 +300,7 @@ unknown. The check is placed in the model because the bench must not reach
 inside the design, and the model is present in every simulation of the
 bench, on the RTL and on both netlists. The unchanged design never meets the
 condition, because each guard compares the exact addresses that reach the
-macro pins. If you change the model, keep this check, or mutants 9 and 104
+macro pins. If you change the model, keep this check, or mutants 9 and 106
 survive again.
 
 .. list-table::
@@ -276,13 +312,13 @@ survive again.
    * - 9
      - the write select of cost-store bank 6 (``csb0``) is always active
      - caught in every run
-   * - 104
+   * - 106
      - the column compare of the left line buffer's write guard is stuck
        at 0
      - caught in ``test=errors``, on address 1 at the stripe start after
        column 1 of line 5
 
-Mutant 100 is not caught, because it never makes a collision at the macro
+Mutant 101 is not caught, because it never makes a collision at the macro
 pins. Its read guard drops every read of the column in the write-back
 register, so port 1 never reads the address that port 0 writes. It differs
 from the RTL in two ways, and neither reaches an output.
@@ -430,7 +466,7 @@ if any run does not end as expected. Both runs below used ``--jobs 3`` on a
 machine shared with two place-and-route runs, so their times are only a
 guide. The base's whole run took 5 minutes 9 seconds and the derivative's 9
 minutes 36 seconds. The longest proof, the derivative's access order with
-mutant 100, needs about 10 minutes against the limit of 30 minutes for each
+mutant 101, needs about 10 minutes against the limit of 30 minutes for each
 proof (``--timeout``).
 
 .. list-table::
@@ -442,19 +478,19 @@ proof (``--timeout``).
      - Time
      - Derivative, window of 8
      - Time
-   * - every tagged word flagged, mutant 100
+   * - every tagged word flagged, mutant 101
      - FAIL, a path reads a tagged word
      - FAIL at step 261
      - 179 s
      - FAIL at step 203
      - 101 s
-   * - access order, mutant 100
+   * - access order, mutant 101
      - PASS
      - PASS
      - 246 s
      - PASS
      - 573 s
-   * - data, mutant 100
+   * - data, mutant 101
      - PASS
      - PASS
      - 36 s
@@ -478,7 +514,7 @@ proof (``--timeout``).
      - 4 s
      - FAIL at step 5
      - 3 s
-   * - access order without the fresh exemption, mutant 100
+   * - access order without the fresh exemption, mutant 101
      - FAIL, a path reads a word that was not read clean
      - FAIL at step 203
      - 69 s
@@ -497,7 +533,7 @@ check for missing source files, failed at steps 197 and 213 on the base and
 381 and 213 on the derivative.
 
 ``make formal`` runs this proof on the base and on the derivative's copy.
-Sign-off's ``mutants`` check does not read it, so mutant 100 stays a
+Sign-off's ``mutants`` check does not read it, so mutant 101 stays a
 survivor in the sign-off figures of both designs.
 
 Later revisions
@@ -533,8 +569,7 @@ The reset mutant proofs of the register block run on each revision too
 (``make formal`` runs the base's and both revisions'). The revisions'
 ``formal.patch`` files add the new ports to the miter: revision 1 compares
 ``cfg_edge_threshold`` as a further output, and revision 2 drives
-``evt_window_edge`` and ``frame_start`` as free inputs and gives the status
-synchronizer its fourth bit. On the patched copies of both revisions all six
+``evt_window_edge`` and ``frame_start`` as free inputs. On the patched copies of both revisions all six
 runs ended as expected (cover reached, unchanged copy and both mutants
 proved equal at 4 edges, both mutants failing at 0 edges) in ``make
 formal`` at commit dc94589, which adds the patches.

@@ -559,20 +559,20 @@ the revision's copy, as the base's does. The first sign-off runs of both
 revisions (eco1-d, eco2-a) named no model, so their benches ran on the kit's
 behavioral model, and two memory-guard mutants survived there that the base
 catches: the write select of cost-store bank 6 and the column compare of
-the left line buffer's write guard (numbers 10 and 104 in the revisions'
-draws). With the model named, ``signoff run --only
-bench,mutants,coverage,gatesim,power`` on the same databases caught both;
-the survivors are then 0, 93 and 100, the same three changes as in the
-base.
+the left line buffer's write guard. With the model named, ``signoff run
+--only bench,mutants,coverage,gatesim,power`` on the same databases caught
+both. In revision 2's present draw they are numbers 10 and 106, both caught,
+and the survivors are 1, 93 and 101, the same three changes as in the base.
 
 The reset mutant proofs of the register block run on each revision too
 (``make formal`` runs the base's and both revisions'). The revisions'
 ``formal.patch`` files add the new ports to the miter: revision 1 compares
 ``cfg_edge_threshold`` as a further output, and revision 2 drives
-``evt_window_edge`` and ``frame_start`` as free inputs. On the patched copies of both revisions all six
-runs ended as expected (cover reached, unchanged copy and both mutants
-proved equal at 4 edges, both mutants failing at 0 edges) in ``make
-formal`` at commit dc94589, which adds the patches.
+``evt_window_edge`` and ``frame_start`` as free inputs. On the patched
+copies of both revisions, of the derivative and of its revision 1, each
+copy's script ended all six runs as expected (cover reached, unchanged copy
+and both mutants proved equal at 4 edges, both mutants failing at 0 edges)
+at commit 3ad2b56.
 
 Derivative of a window of 8
 ---------------------------
@@ -731,21 +731,20 @@ list as above.
      - 12 of 12 runs pass, 5.8 s of simulation in all
    * - derivative
      - coverage
-     - 100% of lines, 98.8% of branches
+     - 100% of lines, 99.4% of branches
    * - derivative
      - mutants
      - 29 of 30 over all modules, 18 of 20 in control logic
 
 The survivors are mutant 1, the first stage of the status synchronizer
-without reset, 93, ``taken_ack`` without reset, and 100, the cost store's
-write-back stuck at 1. They are the base's survivors 0, 93 and 100, for
+without reset, 93, ``taken_ack`` without reset, and 101, the cost store's
+write-back stuck at 1. They are the base's survivors 1, 93 and 101, for
 which the sections above give the reasons. Both proofs were run on the
 derivative's copy too (``make formal``). The reset-mutant script of the copy
 (revision 2's, with the window-edge port in its miter) ended all six runs as
-expected in about 4 minutes, and the proof of mutant 100 all seven. Two
-branches are not reached: the ``test_mode`` arm of ``sgm_reset_sync``, since
-every run holds ``test_mode`` at 0, and the line-length error arm of the
-column count in ``sgm_stream_in``.
+expected, and the proof of mutant 101 all seven. One branch is not
+reached, the ``test_mode`` arm of ``sgm_reset_sync``, since every run holds
+``test_mode`` at 0.
 
 In a first run of the derivative's mutants, mutant 30 (``m_dsp_tuser``
 without reset) survived, because the bench checked ``m_dsp_tlast`` and

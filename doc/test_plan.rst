@@ -913,15 +913,15 @@ lock,design,bench,mutants,coverage``) gave these results:
      - 12 of 12 runs pass, 2.9 s of simulation in all, the longest run
        0.53 s
    * - coverage
-     - 100% of lines (706 of 706), 98.9% of branches (172 of 174)
+     - 100% of lines (710 of 710), 99.4% of branches (175 of 176)
    * - mutants
      - 29 of 30 over all modules, 18 of 20 in control logic
    * - lock
      - the 2 locked files unchanged
 
-The survivors are mutants 1, 93 and 100, the derivative's three. No mutant
-of the draw lies in the revision's new lines. The branches not reached are
-the derivative's two. The reset mutant proofs were run on the revision's
+The survivors are mutants 1, 93 and 101, the derivative's three. No mutant
+of the draw lies in the revision's new lines. The branch not reached is the
+derivative's. The reset mutant proofs were run on the revision's
 copy with its ``formal.patch``, which adds the shadow of ``EDGE_VALID`` to
 the miter. It is compared from the first ``pix_clk`` edge, because it resets
 synchronously and both copies hold free start values until then, and a

@@ -448,8 +448,9 @@ leaves the feature off.
 
 Revision 2 outputs a winner at either end of its window as invalid (bit 7 of
 ``m_dsp_tdata``) and records the first such winner of a frame in
-``WINDOW_EDGE``. The first output pixel of every line is such a winner, so it
-is always invalid in revision 2. This changed invalid rule awaits the approval
+``WINDOW_EDGE``. The first output pixel of a line is often such a winner,
+and is then invalid in revision 2, but the rule does not make it one. This
+changed invalid rule awaits the approval
 of the post-filter owner and may still change. Read and clear
 ``WINDOW_EDGE`` once per frame, as the specification gives in its section
 "Revision 2: window-edge rejection".

@@ -794,10 +794,13 @@ The disparity b + i* and the confidence are formed as before, so only bit 7
 of ``m_dsp_tdata`` differs from revision 1.
 
 As a consequence, a distant scene at disparity 0 and the left edge of the
-stripe are output invalid and set ``WINDOW_EDGE``. At x <= b + 1 every
+stripe are often output invalid and set ``WINDOW_EDGE``. At x <= b + 1 every
 position lies left of the stripe and costs 24, and at x = 2 with b = 0 only
-disparity 0 lies inside it, so the first output pixel of every line is an
-edge winner at position 0.
+disparity 0 lies inside it, so the first output pixel of a line is often an
+edge winner at position 0. It is not always one, because the up and
+upper-right paths can give another position the lowest sum (for example
+position 1 where the left census code at (2, y) is the complement of the
+right one), and such a pixel is valid when its confidence allows.
 
 Window-edge flag
 ~~~~~~~~~~~~~~~~
@@ -886,18 +889,20 @@ Verification
 The reference model applies the rule (``window_edge``) and counts the edge
 winners among the features of the case coverage. The case ``window_pair``
 (24 x 5, a single output line) has edge winners at x = 2 and 3 only, in both
-configurations, which the generator checks when it writes the case. Because
-every output line begins with an edge winner, a frame with output pixels and
-no edge winner cannot be made. The case without events is therefore a
-frame-start stripe of ``window_pair`` that ends after its first four lines.
+configurations, which the generator checks when it writes the case. The
+first output pixel of most lines is an edge winner, so the case without
+events is a frame-start stripe of ``window_pair`` that ends after its first
+four lines, before its first output pixel.
 The testbench models the flag and the bit and checks bit 3 on every
 ``STATUS`` read. The bench already has the twelve runs that sign-off allows,
 so the cases below run at the end of ``test=w1c``.
 
-Note that the clear of ``window_edge_seen`` at the frame start cannot be
-seen at the ports. The first beat of a frame is an edge winner, so it sets
-the flag and raises a status event with or without that clear, and a mutant
-that removes it survives the bench.
+Note that the clear of ``window_edge_seen`` at the frame start is not seen
+at the ports in these runs. The first output beat of every stripe that
+begins a frame here is an edge winner, so it sets the flag and raises a
+status event with or without that clear, and a mutant that removes it
+survives the bench. A frame whose first output pixel is not an edge winner
+and that has a later one would show the clear.
 
 .. list-table::
    :header-rows: 1

@@ -161,7 +161,6 @@ module sgm_stream_in import sgm_pkg::*; (
   always_ff @(posedge beat_clk) begin
     s0_pixel <= s_pix_tdata;
     s0_last <= s_pix_tlast;
-    s0_stripe_start <= stripe_start;
     if (stripe_start) begin
       s0_col <= '0;
       s0_line_start <= 1'b1;
@@ -181,14 +180,18 @@ module sgm_stream_in import sgm_pkg::*; (
     end
   end
 
-  // Pulse the valid, the shadow load and the error
+  // Pulse the valid, the stripe start, the shadow load and the error. The
+  // stripe start pulses also for a start beat that carries tlast, which is
+  // dropped, because the DMA still sends that stripe's block rows.
   always_ff @(posedge pix_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_valid <= 1'b0;
+      s0_stripe_start <= 1'b0;
       shadow_load <= 1'b0;
       evt_line_error <= 1'b0;
     end else begin
       s0_valid <= s_pix_tvalid && take_beat;
+      s0_stripe_start <= s_pix_tvalid && stripe_start;
       shadow_load <= s_pix_tvalid && take_beat && !stripe_start && (col_count == '0) && (row_count == ROW_FIRST_OUT);
       evt_line_error <= s_pix_tvalid && line_error;
     end

@@ -47,6 +47,10 @@ module sgm_window_predictor import sgm_pkg::*; (
   localparam int BLOCK_BITS = 6;
   localparam int COUNT_BITS = 7;
   localparam logic [2:0] LATE_MAX = 3'd7;
+  localparam int LEAD_BITS = 4;
+  localparam logic signed [LEAD_BITS-1:0] LEAD_NEXT = LEAD_BITS'(1);
+  localparam logic signed [LEAD_BITS-1:0] LEAD_PREVIOUS = LEAD_BITS'(-1);
+  localparam logic signed [LEAD_BITS-1:0] LEAD_MIN = LEAD_BITS'(-8);
 
   // offset limits, where the windows no longer overlap
   localparam logic signed [BASE_BITS:0]    DIFFERENCE_HIGH = (BASE_BITS + 1)'(SHIFT_NONE);
@@ -67,6 +71,14 @@ module sgm_window_predictor import sgm_pkg::*; (
   logic                  intake_waiting;
   logic [2:0]            late_count;
   logic                  first_row_late;
+
+  // stripes begun on the prediction stream less those on the pixel stream
+  logic signed [LEAD_BITS-1:0] stripe_lead;
+  logic signed [LEAD_BITS-1:0] lead_up;
+  logic signed [LEAD_BITS-1:0] lead_down;
+  logic                        lead_next_stripe;
+  logic                        event_past;
+  logic                        count_stripe;
 
   // bases of three block rows in units of 4, 0 past a row's last prediction
   logic [BLOCKS-1:0][BASE_BITS-1:0] next_base;
@@ -99,6 +111,7 @@ module sgm_window_predictor import sgm_pkg::*; (
   logic                  waiting_next;
   logic [2:0]            late_next;
   logic                  first_late_next;
+  logic signed [LEAD_BITS-1:0] lead_next;
   logic [BASE_BITS-1:0]  pending_base;
 
   // one-hot block column of x, stage 1
@@ -210,8 +223,16 @@ module sgm_window_predictor import sgm_pkg::*; (
     pending_last <= s_pred_tlast;
   end
 
-  assign stripe_event = s0_valid && s0_stripe_start;
+  assign stripe_event = s0_stripe_start;
   assign move_event = s0_valid && s0_line_start && s0_block_top;
+
+  // Place the stream against the pixel stripes. At +1 the slot holds the
+  // next stripe's row 0, at 0 the beats are the running stripe's, and below
+  // 0 they belong to a stripe that has ended.
+  assign lead_up = stripe_lead + LEAD_BITS'(1);
+  assign lead_down = (stripe_lead == LEAD_MIN) ? LEAD_MIN : stripe_lead - LEAD_BITS'(1);
+  assign lead_next_stripe = stripe_lead == LEAD_NEXT;
+  assign event_past = stripe_event ? stripe_lead[LEAD_BITS-1] : stripe_lead < LEAD_PREVIOUS;
 
   // Apply the pixel event first, then the held beat
   always_comb begin
@@ -224,12 +245,14 @@ module sgm_window_predictor import sgm_pkg::*; (
     take_slot = 1'b0;
     underrun = 1'b0;
 
+    // Keep only the next stripe's row 0 over a stripe start
     if (stripe_event) begin
       event_late = '0;
       event_first_late = 1'b0;
-      if (!slot_first_row) begin
+      if (!lead_next_stripe) begin
         event_count = '0;
         event_complete = 1'b0;
+        event_first_row = 1'b0;
         event_waiting = 1'b1;
       end
     end else if (move_event) begin
@@ -265,14 +288,22 @@ module sgm_window_predictor import sgm_pkg::*; (
     waiting_next = event_waiting;
     late_next = event_late;
     first_late_next = event_first_late;
+    count_stripe = 1'b0;
 
     if (consume) begin
-      if (pending_first && event_first_late) begin
+      if (pending_first && event_past) begin
+        count_stripe = 1'b1;
+      end else if (pending_first && event_first_late) begin
+        count_stripe = 1'b1;
         waiting_next = 1'b0;
         late_next = event_late - 3'(pending_last);
         first_late_next = 1'b0;
       end else if (pending_first) begin
         prediction_error = event_count != '0;
+
+        // Restart a partial row 0 as the same stripe's, so that a DMA that
+        // sends the row again stays in step
+        count_stripe = !(event_first_row && prediction_error);
         store = 1'b1;
         store_index = '0;
         count_next = COUNT_BITS'(1);
@@ -293,11 +324,20 @@ module sgm_window_predictor import sgm_pkg::*; (
         end
       end
     end
+
+    // Count the stripe starts of both streams
+    lead_next = stripe_lead;
+    if (count_stripe && !stripe_event) begin
+      lead_next = lead_up;
+    end else if (stripe_event && !count_stripe) begin
+      lead_next = lead_down;
+    end
   end
 
   // Ready leaves a flip-flop. It falls one cycle after the beat that
   // completes the slot is taken, so a beat taken in that cycle waits in the
-  // intake register until the slot moves on.
+  // intake register until a move-on or stripe start leaves the slot not
+  // complete.
   always_ff @(posedge pix_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -328,6 +368,7 @@ module sgm_window_predictor import sgm_pkg::*; (
       intake_waiting <= 1'b1;
       late_count <= '0;
       first_row_late <= 1'b0;
+      stripe_lead <= '0;
     end else begin
       slot_count <= count_next;
       slot_complete <= complete_next;
@@ -335,6 +376,7 @@ module sgm_window_predictor import sgm_pkg::*; (
       intake_waiting <= waiting_next;
       late_count <= late_next;
       first_row_late <= first_late_next;
+      stripe_lead <= lead_next;
     end
   end
 

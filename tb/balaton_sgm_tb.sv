@@ -1325,13 +1325,15 @@ module balaton_sgm_tb;
     int stripe;
     bit taken;
 
-    // Underrun at input row 2 of a stripe without predictions
+    // Underrun at input row 2 of a stripe of 3 lines, whose block row comes late
     plan_defaults();
     stripe = new_stripe(c);
     plan_rows = 3;
     send_stripe(stripe);
+    dma_row_count = 1;
+    dma_stripe(stripe);
 
-    // Line error in a first line of four columns, whose stripe start clears the late count
+    // Line error in a first line of four columns
     plan_defaults();
     stripe = new_stripe(c);
     plan_rows = 1;
@@ -1340,7 +1342,7 @@ module balaton_sgm_tb;
     send_stripe(stripe);
     plan_defaults();
 
-    // Prediction error from a row-0 beat over a partial row 0
+    // Prediction error from a row-0 beat over a partial row 0, both of the aborted stripe
     dma_beat(prediction_word(c, 0, 0), 1'b1, 1'b0, taken);
     dma_beat(prediction_word(c, 0, 0), 1'b1, 1'b0, taken);
     dma_idle();
@@ -1840,9 +1842,13 @@ module balaton_sgm_tb;
       first_clear = 1.0e9;
       last_set = -1.0e9;
 
-      // Start a partial row 0, so that each later row-0 beat replaces it
+      // Start a partial row 0 of a stripe of one line, so that each later
+      // row-0 beat replaces it
       if (b == 2) begin
         bit taken;
+        plan_defaults();
+        plan_rows = 1;
+        send_stripe(new_stripe(c));
         dma_beat(prediction_word(c, 0, 0), 1'b1, 1'b0, taken);
         dma_idle();
         #(800.0);
@@ -1881,6 +1887,8 @@ module balaton_sgm_tb;
           plan_rows = 3;
           send_stripe(stripe);
           event_at = edge_time(stripe_start_edge[stripe] + 2 * (case_width[c] + 32));
+          dma_row_count = 1;
+          dma_stripe(stripe);
         end else if (b == 1) begin
           repeat (lead - 1)
             pixel_idle();
@@ -1889,6 +1897,8 @@ module balaton_sgm_tb;
           plan_error_column = 3;
           send_stripe(stripe);
           event_at = edge_time(error_edge);
+          dma_row_count = 1;
+          dma_stripe(stripe);
         end else begin
           bit taken;
           repeat (lead - 1)
@@ -1937,7 +1947,10 @@ module balaton_sgm_tb;
       plan_defaults();
       plan_rows = 3;
       send_stripe(stripe);
+      dma_row_count = 1;
+      dma_stripe(stripe);
       stripe = new_stripe(c);
+      plan_defaults();
       plan_rows = 1;
       plan_error = ERROR_FIRST_SHORT;
       plan_error_column = 5;
@@ -1964,7 +1977,7 @@ module balaton_sgm_tb;
       ahb_read(ADDRESS_STATUS);
     end
 
-    // A whole stripe afterwards; its first prediction beat replaces the partial row
+    // A whole stripe afterwards, whose start discards the aborted stripe's partial row 0
     begin
       int stripe;
       plan_defaults();
@@ -1974,7 +1987,7 @@ module balaton_sgm_tb;
         dma_after_start(stripe);
       join
       drain_outputs();
-      check_status(PRED_ERROR, "stripe after the sweeps");
+      check_status('0, "stripe after the sweeps");
     end
   endtask
 
@@ -1991,17 +2004,23 @@ module balaton_sgm_tb;
     load_case("resets", r);
     load_case("underrun_first", f);
 
-    // A first line shorter than 16 columns
+    // A first line shorter than 16 columns. The DMA sends the block rows of
+    // the aborted stripe too.
     plan_defaults();
     stripe = new_stripe(n);
     next = new_stripe(n);
     plan_error = ERROR_FIRST_SHORT;
     plan_error_column = 14;
-    start_stripe(stripe);
-    plan_defaults();
     fork
-      start_stripe(next);
-      dma_after_start(next);
+      begin
+        start_stripe(stripe);
+        plan_defaults();
+        start_stripe(next);
+      end
+      begin
+        dma_after_start(stripe);
+        dma_stripe(next);
+      end
     join
     drain_outputs();
     check_status(LINE_ERROR, "first line of 15 columns");
@@ -2012,11 +2031,16 @@ module balaton_sgm_tb;
     plan_error = ERROR_NO_LAST;
     plan_error_column = 519;
     plan_rows = 2;
-    start_stripe(stripe);
-    plan_defaults();
     fork
-      start_stripe(next);
-      dma_after_start(next);
+      begin
+        start_stripe(stripe);
+        plan_defaults();
+        start_stripe(next);
+      end
+      begin
+        dma_after_start(stripe);
+        dma_stripe(next);
+      end
     join
     drain_outputs();
     check_status(LINE_ERROR, "first line without tlast at 512");
@@ -2212,6 +2236,221 @@ module balaton_sgm_tb;
       fail($sformatf("stripe %0d (%s): the intake did not take every prediction beat", stripe, case_name[f]));
     drain_outputs();
     check_status(PRED_UNDERRUN, "block row 0 late");
+
+    run_stripe_rows();
+  endtask
+
+  // Stripes that end before their input row 2, each with the block rows that
+  // the DMA sends for it
+  localparam int ROWS_FIRST_SHORT = 0;
+  localparam int ROWS_FIRST_NO_LAST = 1;
+  localparam int ROWS_SECOND_SHORT = 2;
+  localparam int ROWS_SECOND_LONG = 3;
+  localparam int ROWS_FIRST_CUT = 4;
+  localparam int ROWS_SECOND_CUT = 5;
+  localparam int ROWS_LAST_START = 6;
+  localparam int ROWS_ONE_LINE = 7;
+  localparam int ROWS_TWO_LINES = 8;
+  localparam int ROWS_KINDS = 9;
+
+  function automatic string rows_kind_text(int kind);
+    case (kind)
+      ROWS_FIRST_SHORT: return "line 0 ends at column 9";
+      ROWS_FIRST_NO_LAST: return "line 0 without tlast at column 511";
+      ROWS_SECOND_SHORT: return "line 1 ends at column 9";
+      ROWS_SECOND_LONG: return "line 1 without tlast at column X-1";
+      ROWS_FIRST_CUT: return "line 0 cut by a stripe start after column 6";
+      ROWS_SECOND_CUT: return "line 1 cut by a stripe start after column 6";
+      ROWS_LAST_START: return "stripe start with tlast";
+      ROWS_ONE_LINE: return "stripe of 1 line";
+      default: return "stripe of 2 lines";
+    endcase
+  endfunction
+
+  // Reset the pixel domain between the cases, so that a fault stays in its
+  // own case. Step off the falling edge first, where the output monitor samples.
+  task automatic rows_reset();
+    #(period_ns / 4.0);
+    pix_reset_pulse();
+  endtask
+
+  // Stop the DMA once the pixels and outputs are through, and fail if it
+  // still had beats to send
+  task automatic stop_dma();
+    repeat (LATENCY + 40)
+      pixel_idle();
+    dma_stop = 1'b1;
+  endtask
+
+  task automatic check_dma_done(string what);
+    dma_stop = 1'b0;
+    s_pred_tvalid = 1'b0;
+    if (dma_stopped)
+      fail($sformatf("%s: the intake did not take every prediction beat", what));
+    dma_stopped = 1'b0;
+  endtask
+
+  // A clean stripe, the stripe of the given kind, and two clean stripes that
+  // must each run on their own block rows
+  task automatic run_rows_kind(int a, int b, int kind);
+    int first;
+    int ended;
+    int third;
+    int fourth;
+    string what;
+    what = rows_kind_text(kind);
+    note($sformatf("block rows of a stripe that ends early: %s", what));
+    rows_reset();
+    plan_defaults();
+    first = new_stripe(a);
+    ended = new_stripe(b);
+    third = new_stripe(a);
+    fourth = new_stripe(b);
+    fork
+      begin
+        start_stripe(first);
+        plan_rows = 2;
+        case (kind)
+          ROWS_FIRST_SHORT: begin
+            plan_error = ERROR_FIRST_SHORT;
+            plan_error_column = 9;
+          end
+          ROWS_FIRST_NO_LAST: begin
+            plan_error = ERROR_NO_LAST;
+            plan_error_column = 519;
+          end
+          ROWS_SECOND_SHORT: begin
+            plan_error = ERROR_SHORT;
+            plan_error_line = 1;
+            plan_error_column = 9;
+          end
+          ROWS_SECOND_LONG: begin
+            plan_error = ERROR_LONG;
+            plan_error_line = 1;
+            plan_error_column = case_width[b] + 3;
+          end
+          ROWS_FIRST_CUT: begin
+            plan_stop_line = 0;
+            plan_stop_column = 7;
+          end
+          ROWS_SECOND_CUT: begin
+            plan_stop_line = 1;
+            plan_stop_column = 7;
+          end
+          ROWS_LAST_START: begin
+            plan_error = ERROR_FIRST_SHORT;
+            plan_error_column = 0;
+          end
+          ROWS_ONE_LINE: plan_rows = 1;
+          default: plan_rows = 2;
+        endcase
+        start_stripe(ended);
+        plan_error = ERROR_NONE;
+        plan_rows = 0;
+        plan_stop_line = -1;
+        start_stripe(third);
+        start_stripe(fourth);
+        stop_dma();
+      end
+      begin
+        wait_started(first);
+        dma_stripe(first);
+        wait_last_move(first);
+        if (kind == ROWS_ONE_LINE || kind == ROWS_TWO_LINES)
+          dma_row_count = 1;
+        dma_stripe(ended);
+        dma_row_count = -1;
+        dma_stripe(third);
+        wait_last_move(third);
+        dma_stripe(fourth);
+      end
+    join
+    check_dma_done(what);
+    drain_outputs();
+    check_status((kind == ROWS_ONE_LINE || kind == ROWS_TWO_LINES) ? '0 : LINE_ERROR, what);
+  endtask
+
+  task automatic run_stripe_rows();
+    int a;
+    int b;
+    load_case("config", a);
+    load_case("resets", b);
+
+    for (int kind = 0; kind < ROWS_KINDS; kind++)
+      run_rows_kind(a, b, kind);
+
+    // Row 0 of a stripe of 6 lines, sent entirely after the next stripe starts
+    begin
+      int late;
+      int next;
+      int last;
+      string what;
+      what = "row 0 of a stripe of 6 lines after the next stripe start";
+      note($sformatf("block rows of a stripe that ends early: %s", what));
+      rows_reset();
+      plan_defaults();
+      late = new_stripe(b);
+      next = new_stripe(a);
+      last = new_stripe(b);
+      stripe_loose_rows[late] = 32'h1;
+      fork
+        begin
+          plan_rows = 6;
+          start_stripe(late);
+          plan_rows = 0;
+          start_stripe(next);
+          start_stripe(last);
+          stop_dma();
+        end
+        begin
+          wait_started(next);
+          dma_row_count = 1;
+          dma_stripe(late);
+          dma_row_count = -1;
+          dma_stripe(next);
+          wait_last_move(next);
+          dma_stripe(last);
+        end
+      join
+      check_dma_done(what);
+      drain_outputs();
+      check_status(PRED_UNDERRUN, what);
+    end
+
+    // A stripe of 9 lines whose second block row never moves on
+    begin
+      int short_stripe;
+      int next;
+      int last;
+      string what;
+      what = "stripe of 9 lines with two block rows";
+      note($sformatf("block rows of a stripe that ends early: %s", what));
+      rows_reset();
+      plan_defaults();
+      short_stripe = new_stripe(a);
+      next = new_stripe(b);
+      last = new_stripe(a);
+      fork
+        begin
+          plan_rows = 9;
+          start_stripe(short_stripe);
+          plan_rows = 0;
+          start_stripe(next);
+          start_stripe(last);
+          stop_dma();
+        end
+        begin
+          wait_started(short_stripe);
+          dma_stripe(short_stripe);
+          dma_stripe(next);
+          wait_last_move(next);
+          dma_stripe(last);
+        end
+      join
+      check_dma_done(what);
+      drain_outputs();
+      check_status('0, what);
+    end
   endtask
 
   // Count the output pixels of configuration k in rows first to last whose
@@ -2520,6 +2759,7 @@ module balaton_sgm_tb;
       "config_phase": run_config_phase();
       "w1c": run_w1c();
       "errors": run_errors();
+      "stripe_rows": run_stripe_rows();
       "widths": run_widths();
       "limits": run_limits();
       "registers": run_registers();

@@ -2759,11 +2759,11 @@ module balaton_sgm_tb;
       "config_phase": run_config_phase();
       "w1c": run_w1c();
       "errors": run_errors();
-      "stripe_rows": run_stripe_rows();
       "widths": run_widths();
       "limits": run_limits();
       "registers": run_registers();
       "places": run_places();
+      "stripe_rows": run_stripe_rows();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     ahb_drain();

@@ -278,8 +278,10 @@ stream".
   line and its 32 idle cycles give 508 output beats in 544 cycles.
 - The prediction DMA sends ceil(X / 8) beats for each block row of a stripe
   X columns wide, and must complete block row k before input row 8k + 2 of
-  the stripe starts. A beat is taken only at an edge with ``s_pred_tready``
-  high.
+  the stripe starts. It sends ceil(Y / 8) block rows for every stripe of Y
+  lines, a stripe of 1 or 2 lines and an aborted one included, because the
+  engine counts the stripes of both streams to match rows to stripes. A beat
+  is taken only at an edge with ``s_pred_tready`` high.
 - A register write during a stripe takes effect at the next stripe, since
   the pixel domain loads its configuration at the first beat of input row 4.
 

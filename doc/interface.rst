@@ -201,15 +201,26 @@ Prediction stream
 
 A beat is taken at a rising edge of ``pix_clk`` with ``s_pred_tvalid`` and
 ``s_pred_tready`` high. Each block row of a stripe is ceil(X / 8) beats, one
-for each block column from the west, ending with ``s_pred_tlast``. The first
-beat of a stripe's block row 0 carries ``s_pred_tuser``. Block row k must be
-complete before input row 8k + 2 of the stripe starts. ``s_pred_tready`` is
-low in reset and while the intake's next slot holds a complete block row.
-Because it leaves a flip-flop, it falls one cycle after the beat that
-completes the slot, and one more beat can be taken in that cycle. That beat
-waits in the intake's input register and is handled after the next move-on or
-stripe start. A 65th beat that carries ``s_pred_tlast`` is discarded and still
-completes the slot.
+for each block column from the west, ending with ``s_pred_tlast``. The DMA
+sends ceil(Y / 8) block rows for every stripe of Y lines, one for each row of
+8x8 blocks, also for a stripe of 1 or 2 lines and for one that is aborted, a
+stripe start that carries ``s_pix_tlast`` included. The first beat of a
+stripe's block row 0 carries ``s_pred_tuser``. Block row k must be complete
+before input row 8k + 2 of the stripe starts. A stripe's rows are used by
+that stripe alone, and the rows of a stripe that has ended are discarded.
+The intake tells the stripes apart by counting stripe starts on both streams,
+so the pixel stream may be at most 8 stripes ahead of the last row 0 that the
+DMA has begun.
+
+``s_pred_tready`` is low in reset and while the intake's next slot holds a
+complete block row. Because it leaves a flip-flop, it falls one cycle after
+the beat that completes the slot, and one more beat can be taken in that
+cycle. That beat waits in the intake's input register until a move-on or
+stripe start leaves the slot not complete, and is handled then.
+``s_pred_tready`` is high again from the second ``pix_clk`` edge after the
+pixel beat whose move-on or stripe start empties the slot, and first high at
+the fourth edge after ``pix_rst_n`` rises. A 65th beat that carries
+``s_pred_tlast`` is discarded and still completes the slot.
 
 Output stream
 -------------
@@ -396,14 +407,17 @@ Errors
      - a line whose length is not the stripe's width, a first line outside 16
        to 512 columns, or a stripe start within a line
      - ``LINE_ERROR`` is set; the stripe is aborted, and beats are dropped up
-       to the next stripe start; output beats already in the pipeline are sent
+       to the next stripe start; output beats already in the pipeline are sent;
+       the stripe's block rows, which the DMA still sends, are discarded, also
+       for a stripe-start beat that carries ``s_pix_tlast``
    * - prediction underrun
      - block row k not complete when input row 8k + 2 starts
      - ``PRED_UNDERRUN`` is set; the block row's pixels use base 0 and are
        invalid; its remaining beats are discarded through their
        ``s_pred_tlast``; upper paths start afresh below it; a row 0 that arrives
        entirely after input row 2 is discarded the same way, its
-       ``s_pred_tuser`` beat included
+       ``s_pred_tuser`` beat included, and so is a row that arrives after the
+       next stripe start
    * - prediction error
      - a 65th beat in a block row, or a ``s_pred_tuser`` beat that replaces a
        partial block row
@@ -450,9 +464,16 @@ Where requests meet
      - lost
    * - stripe's input row 4 while ``hresetn`` is low
      - the stripe runs on the reset values
+   * - pixel stripe start while the next slot holds a block row
+     - the slot is kept if it holds the next stripe's row 0, and emptied
+       otherwise, since the row belongs to the stripe that has ended
+   * - prediction beat taken at the ``pix_clk`` edge that samples a stripe
+       start or the first beat of input row 8k + 2
+     - the pixel beat's stripe start or move-on is applied first
    * - prediction beat with ``s_pred_tuser`` while the next slot fills
-     - starts the stripe's block row 0 in its place (prediction error if the
-       slot held a partial row)
+     - starts the next stripe's block row 0 in its place, or restarts the
+       row 0 that the slot holds for the same stripe (prediction error in both
+       cases)
    * - write of ``EDGE_RULE`` during a stripe (derivative revision 1)
      - the stripe keeps the rule that it loaded at its row 4, and the new
        value takes effect from the next stripe's row-4 load. A write that

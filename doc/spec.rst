@@ -149,7 +149,10 @@ derives its line timing from the constant latency.
 
 The prediction stream carries ceil(X / 8) beats for each block row, the last
 with ``s_pred_tlast``, and its first beat of a stripe carries
-``s_pred_tuser``. The predictions of block row k must be complete before the
+``s_pred_tuser``. The DMA sends ceil(Y / 8) block rows for every stripe of Y
+lines, one for each row of 8x8 blocks, also for a stripe of 1 or 2 lines and
+for one that is aborted, a stripe start that carries ``s_pix_tlast``
+included. The predictions of block row k must be complete before the
 stripe's input row 8k + 2 starts.
 
 Block-row intake
@@ -157,15 +160,32 @@ Block-row intake
 
 The predictor holds three block rows of bases: the previous and current rows
 in use, and a next slot that fills from the stream. ``s_pred_tready`` is high
-while the next slot is not complete and the pixel domain is out of reset. An
-accepted beat is handled in this order:
+while the next slot is not complete and the pixel domain is out of reset.
 
-1. A beat with ``s_pred_tuser`` starts block row 0 of a new stripe in the next
-   slot. It clears the count of late rows. A partial block row that it
-   replaces is a prediction error. While row 0 is recorded as late (below),
-   the beat instead clears the record, ends the wait for a stripe start and
-   is discarded under rule 3 as the first beat of the late row.
-2. While the intake waits for a stripe start, other beats are discarded.
+A stripe's block rows are used by that stripe alone, and the rows of a stripe
+that has ended are discarded. To tell them apart, the intake counts the
+stripes that have begun on each stream: every pixel stripe start, the one
+that carries ``s_pix_tlast`` included, and every ``s_pred_tuser`` beat that
+begins a row 0 (rule 1). The prediction stream's count less the pixel
+stream's is the lead. It is +1 while the next slot holds the next stripe's
+row 0, 0 while the stream carries the running stripe's rows, and negative
+while it carries the rows of a stripe that has ended. The lead is kept in 4
+bits and must not fall below -8, so at most 8 stripes may start whose row 0
+the DMA has not begun. ``pix_rst_n`` sets it to 0.
+
+An accepted beat is handled in this order:
+
+1. A beat with ``s_pred_tuser`` begins a stripe's row 0 and adds one to the
+   lead. Where the lead is then still negative, the row belongs to a stripe
+   that has ended: the beat is discarded, and the intake goes on waiting for
+   a row 0 (rule 2). Where row 0 is
+   recorded as late (below), the beat clears the record, ends the wait for a
+   row 0 and is discarded under rule 3 as the first beat of the late row.
+   Otherwise it starts block row 0 in the next slot and clears the count of
+   late rows. A partial block row that it replaces is a prediction error. If
+   that row is a row 0, the beat restarts it for the same stripe and leaves
+   the lead as it was.
+2. While the intake waits for a row 0, other beats are discarded.
 3. While late rows are counted, beats are discarded, and each
    ``s_pred_tlast`` takes one from the count.
 4. Otherwise the beat is stored at the next block column. A 65th beat in a
@@ -183,17 +203,22 @@ and nothing is counted as late. The count of late rows holds up
 to 7.
 
 When the move-on at input row 2 (k = 0) is an underrun and the slot holds no
-beat of the stripe's row 0 (it is empty, or the intake waits for a stripe
-start), the intake also records that row 0 is late. The late row then begins
-with ``s_pred_tuser``, and the record keeps that beat from starting a new
-row 0, so the row is discarded like any other late row and the later rows of
-the stripe are taken as usual. Where the slot held part of row 0, its remaining
+beat of the stripe's row 0, the intake also records that row 0 is late. The
+late row then begins with ``s_pred_tuser``, and the record keeps that beat
+from starting a new row 0, so the row is discarded like any other late row
+and the later rows of the stripe are taken as usual. Where the slot held part of row 0, its remaining
 beats carry no ``s_pred_tuser`` and are discarded through their
 ``s_pred_tlast`` without a record.
 
-At a pixel stripe start, the late count and the record of a late row 0 are
-cleared. A next slot that is not a stripe's row 0 (complete or filling) is
-emptied, and the intake then waits for a beat with ``s_pred_tuser``.
+At a pixel stripe start the lead falls by one, and the late count and the
+record of a late row 0 are cleared. A next slot that holds the next stripe's
+row 0 (complete or filling, at a lead of +1) is kept for the stripe that
+starts. Any other slot belongs to the stripe that has ended: it is emptied,
+and the intake waits for a row 0. The beats still to come for the ended
+stripe are then discarded under rules 1 and 2. This covers a stripe that was
+aborted, a block row that never moved on because its stripe ended first (the
+row of a stripe of 1 or 2 lines, or the last row of a stripe of 8m + 1 or
+8m + 2 lines), and a row 0 that comes after the next stripe start.
 
 Line-length errors
 ~~~~~~~~~~~~~~~~~~
@@ -215,6 +240,11 @@ stripe start is taken as usual. Output beats whose completing beats came
 before the error are still sent, so the output line in progress ends without
 ``m_dsp_tlast``.
 
+An aborted stripe is still a stripe for the prediction intake, and so is a
+stripe-start beat that carries ``s_pix_tlast``, although that beat is
+dropped. The DMA sends the stripe's block rows as usual, and the intake
+discards them.
+
 Clocks and resets
 -----------------
 
@@ -231,9 +261,9 @@ synchronizer. The pixel domain leaves reset at the second ``pix_clk`` edge
 after ``pix_rst_n`` rises. Until then beats are dropped, ``s_pred_tready`` is
 low and no output beat is sent. Processing resumes at the first beat with
 ``s_pix_tuser[0]`` that is sampled after the release, and the intake discards
-prediction beats until one with ``s_pred_tuser``. The DMA must stop while
-``pix_rst_n`` is low and restart at the first block of the stripe at which
-pixels resume. The predictions of a stripe that the DMA had sent ahead are
+prediction beats until one with ``s_pred_tuser``. The reset sets the
+intake's lead to 0, so the DMA must stop while ``pix_rst_n`` is low and
+restart at the first block of the stripe at which pixels resume. The predictions of a stripe that the DMA had sent ahead are
 otherwise used for the wrong stripe, and the engine cannot detect it.
 
 Each reset is also synchronized into the other domain, through a two-stage
@@ -532,7 +562,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ac7a55f ("Discard a block row 0 that arrives
-entirely late"), unchanged since, with ``DISPARITIES`` = 12. The sign-off
+entirely late"), with ``DISPARITIES`` = 12. The sign-off
 reports of the first full pass (runs route-2 and close-1) called for no RTL
 change: the setup misses that remained are in the path recursions and were
 met by synthesis and repair, not by the design. From here an RTL change

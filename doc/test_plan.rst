@@ -38,8 +38,9 @@ Bench runs
      - clearing writes swept across a new event of each status bit
    * - ``test=errors``
      - every line-length error, prediction errors, underruns with late rows,
-       a late block row 0, a stripe's row 0 found at a later move-on, and
-       stripe starts after columns 1, 2, 3, 5 and 6
+       a late block row 0, a stripe's row 0 found at a later move-on,
+       stripe starts after columns 1, 2, 3, 5 and 6, and the block rows of
+       stripes that end early (below)
    * - ``test=widths``
      - wide, narrow and wide stripes back to back
    * - ``test=limits``
@@ -48,6 +49,52 @@ Bench runs
    * - ``test=registers``
      - the register map, reserved bits and addresses, non-word accesses and
        random transfers
+
+Block rows of stripes that end early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``test=errors`` sends the block rows of stripes that end
+before their rows are used, as the DMA must, and checks that each later
+stripe runs on its own rows. ``+test=stripe_rows`` runs this part alone. Each
+case starts from a pixel reset, so that a fault stays in its own case, and
+uses the reset configuration. The stripes are 24 x 14 (``config``) and
+32 x 16 (``resets``) in turn, whose predictions differ in every block, so
+that a stripe on another stripe's rows gives wrong output words. Every output
+beat of the other stripes is compared with the model, and ``STATUS`` is read
+after each case. The DMA is stopped once the last output has left, and a beat
+that the intake did not take fails the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stripes
+     - ``STATUS``
+   * - line 0 ends at column 9, line 0 without ``s_pix_tlast`` at column
+       511, line 1 ends at column 9, line 1 without ``s_pix_tlast`` at column
+       X-1, line 0 or line 1 cut by a stripe start after column 6, and a
+       stripe start that carries ``s_pix_tlast``
+     - a clean stripe, then the aborted one, whose block row 0 the DMA sends
+       after the first stripe's last move-on and its row 1 after that, then
+       two clean stripes
+     - ``LINE_ERROR``
+   * - stripes of 1 and of 2 lines
+     - as above, the short stripe with its one block row
+     - 0
+   * - a late row 0
+     - a stripe of 6 lines whose one block row is sent after the next stripe
+       starts (its output rows are checked as invalid), then two clean
+       stripes
+     - ``PRED_UNDERRUN``
+   * - eight stripes ahead of the DMA
+     - a clean stripe, eight stripes of one line, whose block rows are sent
+       once the eighth has started, then two clean stripes, so that the
+       intake's lead reaches -8
+     - 0
+   * - a stripe of 9 lines
+     - a stripe of 9 lines with both its block rows, the second never moved
+       on, then two clean stripes
+     - 0
 
 Gate-level scripts
 ------------------

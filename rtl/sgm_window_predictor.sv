@@ -50,7 +50,6 @@ module sgm_window_predictor import sgm_pkg::*; (
   localparam int LEAD_BITS = 4;
   localparam logic signed [LEAD_BITS-1:0] LEAD_NEXT = LEAD_BITS'(1);
   localparam logic signed [LEAD_BITS-1:0] LEAD_PREVIOUS = LEAD_BITS'(-1);
-  localparam logic signed [LEAD_BITS-1:0] LEAD_MIN = LEAD_BITS'(-8);
 
   // offset limits, where the windows no longer overlap
   localparam logic signed [BASE_BITS:0]    DIFFERENCE_HIGH = (BASE_BITS + 1)'(SHIFT_NONE);
@@ -228,9 +227,10 @@ module sgm_window_predictor import sgm_pkg::*; (
 
   // Place the stream against the pixel stripes. At +1 the slot holds the
   // next stripe's row 0, at 0 the beats are the running stripe's, and below
-  // 0 they belong to a stripe that has ended.
+  // 0 they belong to a stripe that has ended. The pixel stream may run at
+  // most 8 stripes ahead, down to -8.
   assign lead_up = stripe_lead + LEAD_BITS'(1);
-  assign lead_down = (stripe_lead == LEAD_MIN) ? LEAD_MIN : stripe_lead - LEAD_BITS'(1);
+  assign lead_down = stripe_lead - LEAD_BITS'(1);
   assign lead_next_stripe = stripe_lead == LEAD_NEXT;
   assign event_past = stripe_event ? stripe_lead[LEAD_BITS-1] : stripe_lead < LEAD_PREVIOUS;
 

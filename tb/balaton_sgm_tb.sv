@@ -2417,6 +2417,52 @@ module balaton_sgm_tb;
       check_status(PRED_UNDERRUN, what);
     end
 
+    // Eight stripes of one line, the most that may start ahead of the DMA,
+    // whose block rows follow once the last of them has started
+    begin
+      int first;
+      int ahead [8];
+      int next;
+      int last;
+      string what;
+      what = "eight stripes of one line ahead of the DMA";
+      note($sformatf("block rows of a stripe that ends early: %s", what));
+      rows_reset();
+      plan_defaults();
+      first = new_stripe(a);
+      foreach (ahead[i])
+        ahead[i] = new_stripe(b);
+      next = new_stripe(a);
+      last = new_stripe(b);
+      fork
+        begin
+          start_stripe(first);
+          plan_rows = 1;
+          foreach (ahead[i])
+            start_stripe(ahead[i]);
+          plan_rows = 0;
+          start_stripe(next);
+          start_stripe(last);
+          stop_dma();
+        end
+        begin
+          wait_started(first);
+          dma_stripe(first);
+          wait_started(ahead[7]);
+          dma_row_count = 1;
+          foreach (ahead[i])
+            dma_stripe(ahead[i]);
+          dma_row_count = -1;
+          dma_stripe(next);
+          wait_last_move(next);
+          dma_stripe(last);
+        end
+      join
+      check_dma_done(what);
+      drain_outputs();
+      check_status('0, what);
+    end
+
     // A stripe of 9 lines whose second block row never moves on
     begin
       int short_stripe;

@@ -223,14 +223,17 @@ are listed below by their number in ``mutants/mutants.csv``.
    * - 93
      - ``u_regs.taken_ack`` is never reset
      - proved equal to the RTL at the ports of ``sgm_regs``
-   * - 100
+   * - 99
      - ``u_aggregator.u_cost_store.s8_write`` is stuck at 1
      - proved equal to the RTL in every word that a path reads, in the base
        and in the derivative
 
-The bench already has twelve runs, the most that sign-off accepts, and no
-run was added for these mutants. Because sign-off does not read the proofs
-below, its figures stay at 29 of 30 and 18 of 20.
+The runs recorded in the sections on the revisions and the derivative below
+came before the block-row intake counted stripes, and their draws give the
+cost store's mutant the number 100. The bench already has twelve runs, the
+most that sign-off accepts, and no run was added for these mutants. Because
+sign-off does not read the proofs below, its figures stay at 29 of 30 and 18
+of 20.
 
 Reset mutants
 ~~~~~~~~~~~~~
@@ -294,7 +297,7 @@ expected. The whole run takes about 100 s and gave these results:
 Memory-guard mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Mutants 9, 100 and 104 remove the guards that keep an SRAM macro from
+Mutants 9, 99 and 104 remove the guards that keep an SRAM macro from
 reading and writing one address at the same rising edge. The specification
 forbids such a cycle, because the macro's read data are undefined in it. The
 kit's behavioral model only prints a warning and returns the old or the new
@@ -329,7 +332,7 @@ survive again.
      - caught in ``test=errors``, on address 1 at the stripe start after
        column 1 of line 5
 
-Mutant 100 is not caught, because it never makes a collision at the macro
+Mutant 99 is not caught, because it never makes a collision at the macro
 pins. Its read guard drops every read of the column in the write-back
 register, so port 1 never reads the address that port 0 writes. It differs
 from the RTL in two ways, and neither reaches an output.
@@ -477,7 +480,7 @@ if any run does not end as expected. Both runs below used ``--jobs 3`` on a
 machine shared with two place-and-route runs, so their times are only a
 guide. The base's whole run took 5 minutes 9 seconds and the derivative's 9
 minutes 36 seconds. The longest proof, the derivative's access order with
-mutant 100, needs about 10 minutes against the limit of 30 minutes for each
+mutant 99, needs about 10 minutes against the limit of 30 minutes for each
 proof (``--timeout``).
 
 .. list-table::
@@ -489,19 +492,19 @@ proof (``--timeout``).
      - Time
      - Derivative, window of 8
      - Time
-   * - every tagged word flagged, mutant 100
+   * - every tagged word flagged, mutant 99
      - FAIL, a path reads a tagged word
      - FAIL at step 261
      - 179 s
      - FAIL at step 203
      - 101 s
-   * - access order, mutant 100
+   * - access order, mutant 99
      - PASS
      - PASS
      - 246 s
      - PASS
      - 573 s
-   * - data, mutant 100
+   * - data, mutant 99
      - PASS
      - PASS
      - 36 s
@@ -525,7 +528,7 @@ proof (``--timeout``).
      - 4 s
      - FAIL at step 5
      - 3 s
-   * - access order without the fresh exemption, mutant 100
+   * - access order without the fresh exemption, mutant 99
      - FAIL, a path reads a word that was not read clean
      - FAIL at step 203
      - 69 s
@@ -544,7 +547,7 @@ check for missing source files, failed at steps 197 and 213 on the base and
 381 and 213 on the derivative.
 
 ``make formal`` runs this proof on the base and on the derivative's copy.
-Sign-off's ``mutants`` check does not read it, so mutant 100 stays a
+Sign-off's ``mutants`` check does not read it, so mutant 99 stays a
 survivor in the sign-off figures of both designs.
 
 Later revisions
@@ -700,16 +703,23 @@ can win at position 0, as the first pixel of every line does.
      - 16 x 12
      - the base's case at a window of 8
      -
+   * - ``bases``
+     - 512 x 20
+     - plane at 64, predicted 124 and 8 in turn along block row 0, 8 and 124
+       along row 1, and 4 to 124 in steps of 4 along row 2
+     - bases 120 and 4 in turn, then 0 to 120, so that the base of every
+       block column takes each of its five bits in some block row
 
 ``test=places`` sends the four planes, ``ends``, ``extremes``, then
 ``span``, ``narrow`` and ``span`` again, so that the widest stripe follows
-the narrowest. The row-1 counts of ``ends`` leave out the first three rows of
+the narrowest, and ``bases`` last. The row-1 counts of ``ends`` leave out the first three rows of
 the block row, which still follow the plane above through the upper paths.
 
 The generator checks each case and fails if it does not give what the table
 says: no plane pixel at a window end and at least 90% at the plane's
 position, at least 90% of each row of ``ends`` where it should be, and
-winners at 127 and 3 with predictions of 0 and 127 in ``extremes``. The
+winners at 127 and 3 with predictions of 0 and 127 in ``extremes``, and
+every base bit of every block column in ``bases``. The
 testbench repeats these checks on the words that it loads, before it sends a
 stripe, and then checks every output beat and the ``STATUS`` read, whose bit
 3 follows the bench's window-edge model.

@@ -470,8 +470,38 @@ def case_span():
                 config=(penalty_word(9, 50), 5))
 
 
+def check_bases(case):
+    # Each block column must see every bit of the window base in some block row
+    bases = model.block_bases(case["predictions"], case["width"], case["height"], case["late_rows"])
+    columns = len(bases[0])
+    missing = [(column, bit) for column in range(columns) for bit in range(5)
+               if not any((row[column] >> (bit + 2)) & 1 for row in bases)]
+    print("  %d block columns, %d of %d base bits never set" % (columns, len(missing), 5 * columns))
+    if missing:
+        raise ValueError("base bits never set: %s" % missing[:8])
+
+
+def case_bases():
+    # Bases 120 and 4 in turn along the first two block rows, then a ramp,
+    # so that each block column's base takes every bit
+    width, height = 512, 20
+    prng = Prng(1306)
+    background = Surface(prng, width, height)
+    scene = Scene(width, height, background, lambda x, y: 16 * 64)
+    left, right = scene.images(prng, 2)
+    columns = width // 8
+    units = [[30 if column % 2 == 0 else 1 for column in range(columns)],
+             [1 if column % 2 == 0 else 30 for column in range(columns)],
+             [column % 31 for column in range(columns)]]
+    predictions = [[4 * unit + 4 for unit in row] for row in units]
+    return dict(width=width, height=height, left=left, right=right, frame=0,
+                predictions=predictions, late_rows=set(),
+                config=(penalty_word(7, 45), 3), check=check_bases)
+
+
 WINDOW_CASES = {
     8: {
+        "bases": case_bases,
         "place_0": case_place_0,
         "place_1": case_place_1,
         "place_2": case_place_2,

@@ -2595,6 +2595,21 @@ module balaton_sgm_tb;
     join
     drain_outputs();
     check_status('0, "windows of the derivative");
+
+    // Every bit of the window base in every block column, for the base lookups
+    begin
+      int c;
+      int stripe;
+      load_case("bases", c);
+      stripe = new_stripe(c);
+      write_config(c, 1);
+      fork
+        start_stripe(stripe);
+        dma_after_start(stripe);
+      join
+      drain_outputs();
+      check_status('0, "bases 120 and 4 in turn and a ramp of bases");
+    end
   endtask
 
   // Wide, narrow, wide, back to back

@@ -1592,6 +1592,12 @@ module balaton_sgm_tb;
       end
       note($sformatf("%s: bit set in %0d of %0d tries", names[kind], kept, PAIR_TRIES));
     end
+
+    // End with a pixel reset, since the tries send no block rows for their
+    // stripes and leave the intake's stripe counts apart
+    @(posedge pix_clk);
+    #(1.0);
+    pix_reset_pulse();
   endtask
 
   // Runs

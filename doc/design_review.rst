@@ -431,3 +431,85 @@ Found on revision 1's own runs
        multiplexer tied high takes the pending request on a small input,
        and the low address term is formed from the port buffers.
      - sign-off's electrical check
+
+Found after release 1.2
+-----------------------
+
+These were found in the RTL and flow of all released revisions after
+release 1.2. Each is mended in the base, both revisions, the derivative and
+its revision 1, and each test fails on the RTL or flow before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A stripe aborted before its input row 2 (a line-length error in
+       line 0 or 1, or a stripe start that carries ``s_pix_tlast``), a
+       legal stripe of 1 or 2 lines, or a row 0 that arrived after the next
+       stripe start left its block row 0 in the slot, since a stripe start
+       kept any row 0 and cleared the late record. The next stripe, and
+       every later one until a pixel reset, ran on the rows of the stripe
+       before, with no flag.
+     - high
+     - The intake counts stripe starts on both streams (every pixel stripe
+       start, the one with ``s_pix_tlast`` included, and every
+       ``s_pred_tuser`` beat), so a stripe start keeps only the next
+       stripe's row 0, and the rows of a stripe that has ended are
+       discarded with their beats still to come. The DMA sends ceil(Y / 8)
+       block rows for every stripe.
+     - ``test=errors`` (``+test=stripe_rows`` alone): each line-length
+       error in lines 0 and 1, the ``s_pix_tlast`` start, stripes of 1 and
+       2 lines, a late row 0, eight stripes ahead of the DMA and a 9-line
+       stripe with two rows, each followed by clean stripes checked beat by
+       beat on every revision
+   * - X2
+     - Two status events of one kind on adjacent ``pix_clk`` edges (beats
+       65 and 66 of a 66-beat block row, two ``s_pred_tuser`` beats over
+       partial rows, two stripe starts that carry ``s_pix_tlast``) toggled
+       the status bit twice within 12.12 ns, and ``hclk`` missed the pulse:
+       the bit was set in 11 to 15 of 20 tries at random clock phases.
+     - medium
+     - The pixel side holds events as pending bits and sends them as a
+       held status word under a two-phase request and acknowledge, so no
+       event of any bit is lost whatever the clock ratio.
+     - bench ``test=w1c``, the status-pair block (six inputs, 20 tries
+       each, ``STATUS`` read 20 ``hclk`` cycles later): 20 of 20 on every
+       revision
+   * - X3
+     - With ``EDGE_THRESHOLD`` = 49 and P2 = 43, pixel (2, 5) of a textured
+       33-column stripe whose first-column steps exceed 49 was output with
+       confidence 57, from P2 = 43 on its up and upper-right paths, where
+       the rule halves P2 wherever the step to the left neighbor exceeds
+       the threshold (confidence 44).
+     - high
+     - P2 is halved on the edge flag alone in every column. The step at
+       x = 2 is formed from column 1 of the same line.
+     - case ``edge_first`` in ``test=limits`` of both revisions, the
+       derivative and its revision 1
+   * - X4
+     - The views and the closure stage read the shift SDC over the
+       functional one in one session, and ``read_sdc`` adds to what is
+       loaded, so the hand-off ``balaton_sgm_shift.sdc`` held the functional
+       mode's ``set_max_delay`` and ``set_false_path -hold`` between the
+       clocks, and closure measured shift hold without the checks between
+       them.
+     - medium
+     - Each mode's SDC is written in a session of its own and compared
+       with the mode read alone in another session (``flow/sdc_compare.tcl``),
+       and closure measures shift in a session of its own
+       (``flow/measure.tcl``).
+     - the views stage's comparison, seen to stop on a shift SDC written
+       after the functional one (run sdc-bad)
+   * - X5
+     - The synthesis size guard multiplied the limits file's cell bar
+       (72,000, twice the plan) by 1.5 and stopped only above 108,000 logic
+       cells.
+     - low
+     - The guard is 1.5 times the plan, half the bar, 54,000 logic cells.
+     - the synthesis stage, seen to stop with a bar of 60,000 (run synth-guard)

@@ -259,14 +259,12 @@ are listed below by their number in ``mutants/mutants.csv``.
    * - 93
      - ``u_regs.taken_ack`` is never reset
      - proved equal to the RTL at the ports of ``sgm_regs``
-   * - 99
+   * - 100
      - ``u_aggregator.u_cost_store.s8_write`` is stuck at 1
      - proved equal to the RTL in every word that a path reads, in the base
        and in the derivative
 
-The runs recorded in the sections on the revisions and the derivative below
-came before the block-row intake counted stripes, and their draws give the
-cost store's mutant the number 100. The bench already has twelve runs, the
+The bench already has twelve runs, the
 most that sign-off accepts, and no run was added for these mutants. Because
 sign-off does not read the proofs below, its figures stay at 29 of 30 and 18
 of 20.
@@ -333,7 +331,7 @@ expected. The whole run takes about 100 s and gave these results:
 Memory-guard mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Mutants 9, 99 and 104 remove the guards that keep an SRAM macro from
+Mutants 9, 100 and 106 remove the guards that keep an SRAM macro from
 reading and writing one address at the same rising edge. The specification
 forbids such a cycle, because the macro's read data are undefined in it. The
 kit's behavioral model only prints a warning and returns the old or the new
@@ -368,7 +366,7 @@ survive again.
      - caught in ``test=errors``, on address 1 at the stripe start after
        column 1 of line 5
 
-Mutant 99 is not caught, because it never makes a collision at the macro
+Mutant 100 is not caught, because it never makes a collision at the macro
 pins. Its read guard drops every read of the column in the write-back
 register, so port 1 never reads the address that port 0 writes. It differs
 from the RTL in two ways, and neither reaches an output.
@@ -516,7 +514,7 @@ if any run does not end as expected. Both runs below used ``--jobs 3`` on a
 machine shared with two place-and-route runs, so their times are only a
 guide. The base's whole run took 5 minutes 9 seconds and the derivative's 9
 minutes 36 seconds. The longest proof, the derivative's access order with
-mutant 99, needs about 10 minutes against the limit of 30 minutes for each
+mutant 100, needs about 10 minutes against the limit of 30 minutes for each
 proof (``--timeout``).
 
 .. list-table::
@@ -528,19 +526,19 @@ proof (``--timeout``).
      - Time
      - Derivative, window of 8
      - Time
-   * - every tagged word flagged, mutant 99
+   * - every tagged word flagged, mutant 100
      - FAIL, a path reads a tagged word
      - FAIL at step 261
      - 179 s
      - FAIL at step 203
      - 101 s
-   * - access order, mutant 99
+   * - access order, mutant 100
      - PASS
      - PASS
      - 246 s
      - PASS
      - 573 s
-   * - data, mutant 99
+   * - data, mutant 100
      - PASS
      - PASS
      - 36 s
@@ -564,7 +562,7 @@ proof (``--timeout``).
      - 4 s
      - FAIL at step 5
      - 3 s
-   * - access order without the fresh exemption, mutant 99
+   * - access order without the fresh exemption, mutant 100
      - FAIL, a path reads a word that was not read clean
      - FAIL at step 203
      - 69 s
@@ -583,7 +581,7 @@ check for missing source files, failed at steps 197 and 213 on the base and
 381 and 213 on the derivative.
 
 ``make formal`` runs this proof on the base and on the derivative's copy.
-Sign-off's ``mutants`` check does not read it, so mutant 99 stays a
+Sign-off's ``mutants`` check does not read it, so mutant 100 stays a
 survivor in the sign-off figures of both designs.
 
 Later revisions
@@ -622,7 +620,7 @@ catches: the write select of cost-store bank 6 and the column compare of
 the left line buffer's write guard. With the model named, ``signoff run
 --only bench,mutants,coverage,gatesim,power`` on the same databases caught
 both. In revision 2's present draw they are numbers 10 and 106, both caught,
-and the survivors are 1, 93 and 101, the same three changes as in the base.
+and the survivors are 1, 93 and 100, the same three changes as in the base.
 
 The reset mutant proofs of the register block run on each revision too
 (``make formal`` runs the base's and both revisions'). The revisions'
@@ -804,12 +802,12 @@ list as above.
      - 29 of 30 over all modules, 18 of 20 in control logic
 
 The survivors are mutant 1, the first stage of the status synchronizer
-without reset, 93, ``taken_ack`` without reset, and 101, the cost store's
-write-back stuck at 1. They are the base's survivors 1, 93 and 101, for
+without reset, 93, ``taken_ack`` without reset, and 100, the cost store's
+write-back stuck at 1. They are the base's survivors 1, 93 and 100, for
 which the sections above give the reasons. Both proofs were run on the
 derivative's copy too (``make formal``). The reset-mutant script of the copy
 (revision 2's, with the window-edge port in its miter) ended all six runs as
-expected, and the proof of mutant 101 all seven. One branch is not
+expected, and the proof of mutant 100 all seven. One branch is not
 reached, the ``test_mode`` arm of ``sgm_reset_sync``, since every run holds
 ``test_mode`` at 0.
 
@@ -986,7 +984,7 @@ lock,design,bench,mutants,coverage``) gave these results:
    * - lock
      - the 2 locked files unchanged
 
-The survivors are mutants 1, 93 and 101, the derivative's three. No mutant
+The survivors are mutants 1, 93 and 100, the derivative's three. No mutant
 of the draw lies in the revision's new lines. The branch not reached is the
 derivative's. The reset mutant proofs were run on the revision's
 copy with its ``formal.patch``, which adds the shadow of ``EDGE_VALID`` to

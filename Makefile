@@ -48,6 +48,7 @@ CLOSED_SPEF := $(BUILD)/close/final_max.spef $(BUILD)/close/final_nom.spef $(BUI
 FIXED := $(BUILD)/fix/edited.odb
 FIXED_SPEF := $(BUILD)/fix/edited_max.spef $(BUILD)/fix/edited_nom.spef $(BUILD)/fix/edited_min.spef
 FIXED_CLOSED := $(BUILD)/fix/close/final.odb
+FIXED_TWICE := $(BUILD)/fix/fix/close/final.odb
 FINAL := $(BUILD)/fix/final.odb
 FINAL_SPEF := $(BUILD)/fix/final_max.spef $(BUILD)/fix/final_nom.spef $(BUILD)/fix/final_min.spef
 GDS := $(BUILD)/gds/$(DESIGN).gds
@@ -119,6 +120,9 @@ $(SCRATCH)/fix_close.stamp: flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(FIXE
 	$(call stamp)
 
 $(SCRATCH)/fix2.stamp: flow/fix.tcl flow/fix_antenna.tcl flow/routing.tcl flow/close.tcl flow/measure.tcl $(KIT) $(SDC) $(FIXED_CLOSED) FORCE
+	$(call stamp)
+
+$(SCRATCH)/ports.stamp: flow/port_skew.tcl flow/routing.tcl flow/extract.tcl $(KIT) $(SDC) $(FIXED_TWICE) FORCE
 	$(call stamp)
 
 $(SCRATCH)/extract_fix_final.stamp: flow/extract.tcl $(KIT) $(FINAL) FORCE
@@ -213,6 +217,20 @@ $(ROUTED): $(SCRATCH)/route.stamp
 
 # Parasitics at the three corners, side by side: $(1) the database, $(2) the
 # file prefix, $(3) the folder
+# Port-register skew stage: input database and DEF, work folder, output
+# prefix. The input's parasitics at ss are extracted first.
+define port_skew
+	@mkdir -p $(3)
+	@rm -f $(4).odb $(4).def
+	RULES=max DATABASE=$(1) SPEF=$(3)/input_max.spef THREADS=4 $(OPENROAD) flow/extract.tcl > $(3)/extract_max.log 2>&1 \
+	  || { tail -5 $(3)/extract_max.log; exit 1; }
+	INPUT_DB=$(1) INPUT_SPEF=$(3)/input_max.spef OUT_DIR=$(3) $(OPENROAD) flow/port_skew.tcl > $(3)/port_skew.log 2>&1 \
+	  || { tail -20 $(3)/port_skew.log; exit 1; }
+	@grep -E '^[0-9:]+ port_skew:' $(3)/port_skew.log
+	if [ -f $(3)/final.odb ]; then cp $(3)/final.def $(4).def; cp $(3)/final.odb $(4).odb; \
+	else cp $(2) $(4).def; cp $(1) $(4).odb; fi
+endef
+
 define extract
 	@mkdir -p $(3)
 	@for rules in max nom min; do \
@@ -280,11 +298,9 @@ $(FIXED_CLOSED): $(SCRATCH)/fix_close.stamp
 
 # A second pass of the same, from the first pass's closed database and its
 # last extraction, for what the first pass's repair left (fix-1: one net at
-# 0.80 ns). The second pass is in fix/fix/, and its result is copied to
-# fix/final.odb, the final database.
-$(FINAL): $(SCRATCH)/fix2.stamp
+# 0.80 ns). The second pass is in fix/fix/.
+$(FIXED_TWICE): $(SCRATCH)/fix2.stamp
 	@mkdir -p $(BUILD)/fix/fix
-	@rm -f $(BUILD)/fix/final.odb $(BUILD)/fix/final.def
 	spef=$(BUILD)/fix/close/round_1; [ -f $${spef}_max.spef ] || spef=$(BUILD)/fix/edited; \
 	BUILD_DIR=$(BUILD)/fix INPUT_DB=$(FIXED_CLOSED) INPUT_SPEF=$$spef INPUT_ANTENNA=$(BUILD)/fix/close/antenna.txt \
 	  $(OPENROAD) flow/fix.tcl > $(BUILD)/fix/fix/fix.log 2>&1 || { tail -20 $(BUILD)/fix/fix/fix.log; exit 1; }
@@ -293,8 +309,12 @@ $(FINAL): $(SCRATCH)/fix2.stamp
 	@grep -E '^[0-9:]+ fix:' $(BUILD)/fix/fix/fix_antenna.log
 	$(call extract,$(BUILD)/fix/fix/edited.odb,edited,$(BUILD)/fix/fix)
 	$(call close_rounds,$(BUILD)/fix/fix/edited.odb,$(BUILD)/fix/fix/edited,$(BUILD)/fix/fix,1)
-	cp $(BUILD)/fix/fix/close/final.def $(BUILD)/fix/final.def
-	cp $(BUILD)/fix/fix/close/final.odb $(BUILD)/fix/final.odb
+
+# Port registers far from their clock's mean arrival take a nearer leaf
+# (flow/port_skew.tcl). Its result, or the second pass's database where it
+# changes nothing, is fix/final.odb, the final database.
+$(FINAL): $(SCRATCH)/ports.stamp
+	$(call port_skew,$(FIXED_TWICE),$(BUILD)/fix/fix/close/final.def,$(BUILD)/fix/ports,$(BUILD)/fix/final)
 
 # Stream out
 $(GDS): $(SCRATCH)/gds.stamp

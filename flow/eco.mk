@@ -92,9 +92,9 @@ $(SCRATCH)/$(1)_views.stamp: flow/views.tcl flow/sdc_compare.tcl $(KIT) $(SDC) $
 # rounds follow, at most two, until the revision is met; in ECO 1 on fix-2
 # one round left setup at -0.056 ns. The result is the revision's final
 # database.
-$(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
+$(BUILD)/$(1)/fix/close/final.odb: $(SCRATCH)/$(1).stamp
 	@mkdir -p $(BUILD)/$(1)/round_1 $(BUILD)/$(1)/round_2 $(BUILD)/$(1)/fix
-	@rm -f $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/chains.txt
+	@rm -f $(BUILD)/$(1)/chains.txt
 	THREADS=$(5) BUILD_DIR=$(BUILD)/$(1)/round_1 REVISION=$(1) ROUND=1 START=$(2) START_SPEF="$(3)" CHAINS=$(4) PATCHED=$(BUILD)/$(1)/synth/$(DESIGN).v PYTHON=$(PYTHON) \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/$(1)/round_1/eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/round_1/eco.log; exit 1; }
 	@grep -E '^[0-9:]+ (eco|eco_patch):' $(BUILD)/$(1)/round_1/eco.log
@@ -113,8 +113,13 @@ $(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1).stamp
 	$$(call extract,$(BUILD)/$(1)/fix/edited.odb,edited,$(BUILD)/$(1)/fix)
 	$$(call close_rounds,$(BUILD)/$(1)/fix/edited.odb,$(BUILD)/$(1)/fix/edited,$(BUILD)/$(1)/fix,2,THREADS=$(5))
 	cp $(BUILD)/$(1)/round_2/chains.txt $(BUILD)/$(1)/chains.txt
-	cp $(BUILD)/$(1)/fix/close/final.def $(BUILD)/$(1)/final.def
-	cp $(BUILD)/$(1)/fix/close/final.odb $(BUILD)/$(1)/final.odb
+
+# Port registers far from their clock's mean arrival, as on the base
+$(SCRATCH)/$(1)_ports.stamp: flow/port_skew.tcl flow/routing.tcl flow/extract.tcl $(KIT) $(SDC) $(BUILD)/$(1)/fix/close/final.odb FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/final.odb: $(SCRATCH)/$(1)_ports.stamp
+	$$(call port_skew,$(BUILD)/$(1)/fix/close/final.odb,$(BUILD)/$(1)/fix/close/final.def,$(BUILD)/$(1)/ports,$(BUILD)/$(1)/final)
 
 # Parasitics at the three corners, one after the other
 $(BUILD)/$(1)/final_max.spef $(BUILD)/$(1)/final_nom.spef $(BUILD)/$(1)/final_min.spef &: $(SCRATCH)/$(1)_extract.stamp

@@ -124,5 +124,16 @@ for index in output.layer_indexes():
         drawn += 1
 progress(f"{drawn} pin shapes drawn")
 
+# Merge the nitride poly cuts (NPC, 95/20) of neighbouring cells that face
+# each other closer than 0.27 um, as the kit's rule npc.2 asks, with a box
+# over each gap in the top cell. Some pairs of cells leave such a gap when
+# they abut (an o21ai_1 beside an and2_0 in the base).
+npc_layer = output.layer(95, 20)
+npc = db.Region(output_top.begin_shapes_rec(npc_layer))
+gaps = npc.space_check(int(round(0.27 / output.dbu)), False, db.Metrics.Projection)
+for gap in gaps.each():
+    output_top.shapes(npc_layer).insert(gap.bbox())
+progress(f"{gaps.count()} NPC gaps under 0.27 um merged")
+
 output.write(out_path)
 progress(f"wrote {out_path}")

@@ -260,7 +260,9 @@ def sinks(netlist):
 # The clock tree stage clones each clock gate to its branch groups as
 # NAME_clone_N, on the gate's own clock, enable and scan enable nets, so a
 # clone stands for its gate
-CLONE = re.compile(r"^(.*)_clone_\d+$")
+# The tree stage names a clone GATE_clone_N and a port-register clone
+# GATE_port_clone_N, and may clone a clone
+CLONE = re.compile(r"^(.*?)(?:(?:_port)?_clone_\d+)+$")
 
 
 def original_gate(netlist, name):

@@ -17,6 +17,12 @@ below). Its revision 1, `balaton_sgm_w8_eco1`, adds a register bit that
 gives back the base's invalid rule, made in metal from release 1.1's spare
 cells (release 1.2, below).
 
+Releases 1.0 to 1.2 hold three faults of the RTL that were found after
+release 1.2 and are mended at this commit in every revision, with two faults
+of the flow (below, "Repairs after release 1.2"). Their layouts are being
+made again: at this commit the derivative is signed off, and the base, its
+two revisions and the derivative's revision 1 are not yet.
+
 ![Routed layout](runs/route.png)
 
 The final database of run fix-2 (`runs/runs.rst`), drawn by
@@ -144,8 +150,10 @@ w8-eco1-src`). The top module, cell, LEF macro and GDS stay
 and the Liberty models differ only in the bus inputs' timing (integration
 notes, "Derivative revision 1").
 
-The layout is a metal change of release 1.1's final database,
-`flow/w8_edge_rule.tcl` (`make w8-eco1`, 8 threads). It first compares the
+The layout of release 1.2 is a metal change of release 1.1's final
+database, `flow/w8_edge_rule.tcl` (`make w8-eco1` at commit 1cd3836, 8
+threads; since the repairs below, `make w8-eco1` makes the revision by
+ECO). It first compares the
 rebuilt database with the committed digest of release 1.1's placed cells
 and final DEF (`derivative/w8/release-1.1.digest`) and stops on a
 difference; on a copy with one cell moved it stopped (run w8e1-digest,
@@ -174,6 +182,52 @@ PASS for `balaton_sgm_w8_eco1` (30 passed, lock and frozen among them) at
 records, the excerpts and the name of the excerpt target. The revision's
 databases and views are byte for byte those of run w8e1-b in the working
 folder.
+
+## Repairs after release 1.2
+
+These faults were found in the RTL and flow of every released revision
+after release 1.2 and are mended at this commit (design review, X1 to X5;
+runs, "Repairs after release 1.2"):
+
+| Fault | Mend | Revisions |
+| --- | --- | --- |
+| A stripe that ended before its input row 2 (aborted, 1 or 2 lines, a stripe start with `s_pix_tlast`) or a late row 0 left its block rows to the next stripe and every later one, with no flag | the intake counts stripe starts on both streams and discards the rows of a stripe that has ended; the DMA sends ceil(Y / 8) block rows for every stripe (specification, "Block-row intake") | all |
+| Two status events of one kind on adjacent `pix_clk` edges cancelled in the toggle crossing | pending bits and a held status word under a two-phase request and acknowledge (specification, "Status crossing") | all |
+| The edge-aware penalty left P2 whole at the first output column | P2 is halved wherever the step to the left neighbor exceeds the threshold, from x = 2 | revisions 1 and 2, the derivative and its revision 1 |
+| The hand-off shift SDC carried the functional mode's exceptions between the clocks, and closure measured shift hold with them | each mode's SDC is written in a session of its own and compared with the mode read alone (`flow/sdc_compare.tcl`); closure measures shift in a session of its own (`flow/measure.tcl`) | all |
+| The synthesis size guard allowed three times the plan | 1.5 times the plan, 54,000 logic cells | all |
+
+Each new test fails on the RTL before its mend and passes after it, on the
+base, both revisions, the derivative and its revision 1; all five pass
+design, bench, mutants (29 of 30, 18 of 20) and coverage (100% of lines,
+99.4% of branches) at the merged RTL (run merge-b), and `make formal` ends
+every proof as expected (run formal-m).
+
+The new layouts run the same flow with three additions, each made for a
+fault that the new layouts showed: a port-register skew stage after the
+last-violation passes (`flow/port_skew.tcl`, which moved one register of
+the derivative whose scan chain made it a port register on the SRAM's
+delayed clock branch, 0.555 ns from the mean against 0.5), a merge of
+nitride poly cuts that abutting cells leave under 0.27 um apart in the GDS
+writer (one gap in the base, rule npc.2), and clock-gate clones of clones in
+the ECO netlist patch. The derivative's revision 1 is now an ECO of the
+derivative's final database made by the base's ECO stages
+(`flow/eco.mk`), since the metal change of release 1.2 works on release
+1.1's database alone. Its script and release 1.1's digest
+(`flow/w8_edge_rule.tcl`, `derivative/w8/release-1.1.digest`) stay in the
+tree outside the build and CI; they run at commit 1cd3836 (`make
+signoff-w8` there).
+
+Status of the new layouts, all made in one working build folder from the
+merged RTL:
+
+| Design | Run | Result |
+| --- | --- | --- |
+| `balaton_sgm_w8` | rep-w8 | SIGNOFF PASS, 29 passed (`runs/signoff_rep_w8.txt`): setup +0.061 ns, hold +0.101 ns, port-register skew 0.368 ns at ss, clock slew 138 ps, 141.55 mW, IR drop 0.199%, 34,084 cells after synthesis |
+| `balaton_sgm` | rep-base | BASE_STATUS |
+| `balaton_sgm_eco1` | rep-eco1 | ECO1_STATUS |
+| `balaton_sgm_eco2` | rep-eco2 | ECO2_STATUS |
+| `balaton_sgm_w8_eco1` | rep-w8e1 | W8E1_STATUS |
 
 ## Targets and results
 
@@ -213,50 +267,28 @@ column.
 
 ## Status
 
-Closed: the base, ECO 1 and ECO 2, each signed off in the one run rel-1
-and again in rel-1b; `signoff/pending` has no row (the file was removed at
-6f0e6f1). Both ECOs are scripts on the routed database (`flow/eco.tcl`, two
-rounds, then the last-violation stage and closure
-rounds), proved equivalent to their patched RTL, and leave ports, pins, pin
-order, outline, placement and the clock tree as they were, with the new
-sinks and moved cells listed in each configuration's except list. The
-derivative `balaton_sgm_w8` (release 1.1), signed off in run w8-rel4, one
-uninterrupted `make signoff-w8` from an empty build folder at commit
-b0e8bb7, with the project's gate-level, clock and floorplan scripts passing
-on its final database. Revision 1 of the derivative (release 1.2), signed
-off with the derivative in run w8e1-rel, one uninterrupted `make
-signoff-w8` from an empty build folder at commit 1cd3836: a metal change
-of release 1.1's final database from its spare cells alone, checked
-against release 1.1's digest before the change, with frozen base layers,
-ports, pins, pin order, outline, placement and clock tree and no except
-list.
+At this commit: the derivative `balaton_sgm_w8` with the mended RTL is
+signed off (run rep-w8, SIGNOFF PASS). STATUS_OPEN_SENTENCE
 
-Open: no sign-off check. CI took 1461 s and 1393 s at the last two
-landings, over its 20-minute aim, when its chains ran one after the other;
-they now run side by side, and a clean clone of b120567 with an empty HOME
-passed `.ci/run` in 375 s at the flow's thread counts on a machine shared
-with one place-and-route run; with the revision's checks added, a clean
-clone of 0b985b7 passed in 494 s. CI's own time at this commit is not yet
-known. Release 1.0's record is complete: the worst-path excerpts of all
-three final databases are in `runs/paths/`, and the last-violation stage
-at the newest `flow/fix.tcl` gives release 1.0's databases byte for byte in
-all four of its passes, ECO 2's included (runs base-fix and rel-1e). Outside sign-off: the SRAM has no slow or fast
-view in the kit, so timing, power and IR drop through the macros are
-estimates; the kit's density deck measures each layer over the whole block
-only (no windows, no minimum), so the top's fill must still hold the rules
-locally; the edge-aware penalty awaits the customer's validation and
-revision 2's invalid rule the post-filter owner's approval, which the
-derivative's revision 1 lets software choose. In that revision the layout
-holds gates that its RTL lacks and that equivalence proves transparent
-with `scan_en` at 0: the cut of the crossing bit in shift mode, and spare
-buffers and receivers for the slew and antenna rules, one receiver on the
-enable of a `shadow_load` clock-gate clone and one on
-`u_regs.penalty_p1[6]`, a net that the router moved though the change did
-not touch it. Not run for the revision: a layout picture of its own, and
-its reset-mutant proofs in this release run (run w8e1-formal, in a clone of
-the working tree, ended as expected; `make formal` now includes them).
+Released, at their own commits and with the faults above: the base, ECO 1
+and ECO 2 (release 1.0, run rel-1 at 0b13b7a and rel-1b at f021252), the
+derivative (release 1.1, run w8-rel4 at b0e8bb7) and its revision 1
+(release 1.2, run w8e1-rel at 1cd3836, a metal change of release 1.1's
+final database from its spare cells alone). `signoff/pending` has no row.
 
-Found and mended in this release:
+Open besides the new layouts: CI passed `.ci/run` on a clean clone of
+df2b36b with an empty HOME in 677 s, at the lowest priority beside two
+layout runs; its own time at this commit is not yet known. Outside
+sign-off: the SRAM has no slow or fast view in the kit, so timing, power
+and IR drop through the macros are estimates; the kit's density deck
+measures each layer over the whole block only (no windows, no minimum), so
+the top's fill must still hold the rules locally; the edge-aware penalty
+awaits the customer's validation and revision 2's invalid rule the
+post-filter owner's approval, which the derivative's revision 1 lets
+software choose. The power respin of the derivative (its own locked limits,
+130 mW on the workload) is not started.
+
+Found and mended in release 1.0:
 
 - The revisions' sign-off configurations named no simulation model for the
   SRAM, so their benches ran on the kit's behavioral model, which does not
@@ -278,8 +310,8 @@ Found and mended in this release:
   three runs now take turns under a lock, and ECO 1's sign-off was run
   again alone.
 - ECO 1's thread count: eco1-d ran at 6 threads, the flow's default is 8,
-  and a run repeats exactly only at a fixed count. `flow/eco.mk` now pins
-  6 for ECO 1 and 8 for ECO 2 (eco2-a's count).
+  and a run repeats exactly only at a fixed count. Release 1.0 pinned 6 for
+  ECO 1 and 8 for ECO 2; the new layouts run both at 8.
 - The worst-path excerpts (`flow/worst_paths.tcl`) read the SDC before the
   parasitics, so that port budgets counted from another register than
   sign-off's, and hold read 16 to 36 ps below sign-off's figure. The script
@@ -304,19 +336,26 @@ Known weaknesses:
   per folder. `flow/kit.tcl` writes the run-time SRAM views again in every
   OpenROAD session, so sessions started side by side rewrite files that
   others read; no failure was seen from it.
-- `hclk` port-register skew at ss is 0.566 ns in ECO 2 against the 0.6 ns
-  limit.
-- Mutant survivors: 0 and 93 are proved equivalent at the ports of the
-  register block on the base and on both revisions
+- `hclk` port-register skew at ss is 0.566 ns in release 1.0's ECO 2
+  against the 0.6 ns limit.
+- Mutant survivors (the draw of the mended RTL): 1 and 93 are proved
+  equivalent at the ports of the register block on the base, both
+  revisions, the derivative and its revision 1
   (`tests/formal/prove_reset_mutants.py`, `make formal`); 100 (the cost
   store's write enable stuck at 1) is proved by k-induction to give every
   word that a path reads exactly as the RTL does
   (`tests/formal/prove_cost_store_mutant.py`, in `make formal`), on the
   base's window of 12 (5 minutes) and on the derivative's window of 8 (10
-  minutes), all seven runs of each as expected. The reset-mutant proofs were
-  run on the derivative's copy too (all six runs as expected). Sign-off's
+  minutes), all seven runs of each as expected (run formal-m). Sign-off's
   mutant check does not read the proofs, so all three stay listed as
-  survivors.
+  survivors. The clear of revision 2's per-frame flag at a frame start is
+  not seen by the bench, whose frames all begin with an edge winner
+  (specification, "Revision 2: window-edge rejection", "Verification"); a
+  mutant that removes it survives the bench.
+- The intake's stripe count holds the pixel stream at most 8 stripes ahead
+  of the DMA's row 0, and a DMA that skips the rows of an aborted or short
+  stripe puts the streams out of step until a pixel reset, which the engine
+  cannot detect (interface, "Prediction stream").
 
 ## Layout of the repository
 
@@ -364,16 +403,18 @@ priority beside a release run at 8 threads. Every stage writes a database under 
 when the content of its inputs changes. `make gds` runs the whole flow
 (synthesis, floorplan, power grid, placement, scan, clock trees, global and
 detailed routing, extraction, closure on the routed database, two passes
-of the last-violation stage, stream-out),
+of the last-violation stage, the port-register skew stage, stream-out),
 `make views` builds the layout and writes the hand-off views of all three
 revisions (abstract LEF, netlist, SPEF and Liberty at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, each in a session of its own corner, SDC of
-both modes) into `build/views`, `build/eco1/views` and `build/eco2/views`,
+tt_025C_1v80 and ff_n40C_1v95, each in a session of its own corner, and the
+SDC of each mode in a session of its own, compared with the mode read alone
+by `flow/sdc_compare.tcl`) into `build/views`, `build/eco1/views` and
+`build/eco2/views`,
 `make check-clocks` reports insertion delay, skew and clock slew per clock
 and corner after the tree and on the final database, `make picture` draws
 the final database, `make eco` builds both ECO revisions into `build/eco1`
-and `build/eco2` (ECO 1 at 6 threads and ECO 2 at 8, the counts of their
-signed-off runs; the base stages run at 8), and `make formal` runs the reset
+and `build/eco2` (both at 8 threads, as the base stages), and `make
+formal` runs the reset
 mutant proofs of the register block on the base, both revisions and the
 derivative, and the proof of the cost store's mutant 100 on the base and
 the derivative. `make
@@ -385,7 +426,9 @@ took 2 hours 36 minutes to the base's final database (beside other runs),
 2 hours for ECO 1 at 6 threads, 48 minutes for ECO 2 at 8 and about 35
 minutes for each whole `signoff run`; with `make -j3`, a sign-off runs
 beside the next revision, and the whole `make signoff` took 6 hours 6
-minutes (08:19 to 14:25 UTC). The three `signoff run`s take turns under a
+minutes (08:19 to 14:25 UTC); on the present machine the base reached its
+final database in about 2 hours beside the derivative's run. The three
+`signoff run`s take turns under a
 lock (`build/signoff.lock`), since three at once ran out of memory; start
 one make per build folder at a time. `python3 -m pytest model` tests the reference model, and
 `python3 model/gen_cases.py --check` checks that the committed cases match

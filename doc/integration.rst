@@ -594,8 +594,10 @@ Derivative revision 1
 Revision 1 of the derivative (``balaton_sgm_w8_eco1``) adds the register
 ``EDGE_RULE`` at 0x014. Its bit ``EDGE_VALID`` gives back the base's invalid
 rule for a winner at either end of its window, so the same silicon serves
-either decision on revision 2's rule. The revision is a change in metal of
-release 1.1's final database, and it is a drop-in for ``balaton_sgm_w8``.
+either decision on revision 2's rule. In release 1.2 the revision is a
+change in metal of release 1.1's final database; with the mended RTL it is
+an ECO of the derivative's new final database, which keeps its ports, pins,
+pin order and outline. Either way it is a drop-in for ``balaton_sgm_w8``.
 The top module, cell, LEF macro, GDS structure and library names stay
 ``balaton_sgm_w8``, and the abstract, pins, pin order and port budgets are
 those of release 1.1. Only its sign-off configuration carries the name
@@ -694,6 +696,13 @@ rules added: SIGNOFF PASS on each revision. The sign-off pending list has no
 row. Release 1.1 adds the derivative ``balaton_sgm_w8``, signed off by run
 w8-rel4 (one ``make signoff-w8`` from an empty build folder at commit
 b0e8bb7); its views and layout are those of that run.
+
+These releases hold the faults mended after release 1.2 (the design
+review's rows X1 to X5). The mended RTL changes the stream rules of the
+prediction intake (ceil(Y / 8) block rows for every stripe, see "Errors" in
+the interface) and the status crossing's latency, and the views of its new
+layouts replace those above once each is signed off. The derivative's new
+layout is signed off (run rep-w8); the others are not yet.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

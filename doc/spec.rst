@@ -1202,9 +1202,11 @@ sees the behavior of release 1.1. Ports, stream rules, latency, throughput
 and the other registers are those of the derivative, and the top module and
 layout cell stay ``balaton_sgm_w8``.
 
-The change is made in metal alone, from the spare cells of release 1.1's
-final database. Its sources are the derivative's copy with the patches in
-``eco/w8_edge_rule`` applied (``make w8-eco1-src``).
+Release 1.2 made the change in metal alone, from the spare cells of release
+1.1's final database. The mended RTL gives the derivative a new layout, and
+the revision is made from it by the ECO stages of the base's revisions. Its
+sources are the derivative's copy with the patches in ``eco/w8_edge_rule``
+applied (``make w8-eco1-src``).
 
 Register
 ~~~~~~~~

@@ -20,13 +20,14 @@ cells (release 1.2, below).
 Releases 1.0 to 1.2 hold three faults of the RTL that were found after
 release 1.2 and are mended at this commit in every revision, with two faults
 of the flow (below, "Repairs after release 1.2"). Their layouts are being
-made again: at this commit the derivative is signed off, and the base, its
-two revisions and the derivative's revision 1 are not yet.
+made again: at this commit the base and the derivative are signed off, and
+the base's two revisions and the derivative's revision 1 are not yet.
 
-![Routed layout](runs/route.png)
+![Routed layout](runs/route_rep_base.png)
 
-The final database of run fix-2 (`runs/runs.rst`), drawn by
-`flow/picture.tcl` (`make picture`): cells coloured by unit (orange the code
+The final database of the base with the mended RTL, run rep-base
+(`runs/runs.rst`), drawn by `flow/picture.tcl` (`make picture`); release
+1.0's, run fix-2, is `runs/route.png`. Cells are coloured by unit (orange the code
 shift, red the window predictor, green the census, blues and purple the four
 paths and the winner of the aggregator, pink the register block), macros
 dark grey, met4 and met5 straps blue-grey, pins magenta, clock cells black.
@@ -224,10 +225,10 @@ merged RTL:
 | Design | Run | Result |
 | --- | --- | --- |
 | `balaton_sgm_w8` | rep-w8 | SIGNOFF PASS, 29 passed (`runs/signoff_rep_w8.txt`): setup +0.061 ns, hold +0.101 ns, port-register skew 0.368 ns at ss, clock slew 138 ps, 141.55 mW, IR drop 0.199%, 34,084 cells after synthesis |
-| `balaton_sgm` | rep-base | BASE_STATUS |
-| `balaton_sgm_eco1` | rep-eco1 | ECO1_STATUS |
-| `balaton_sgm_eco2` | rep-eco2 | ECO2_STATUS |
-| `balaton_sgm_w8_eco1` | rep-w8e1 | W8E1_STATUS |
+| `balaton_sgm` | rep-base | SIGNOFF PASS, 29 passed (`runs/signoff_rep_base.txt`): setup +0.048 ns, hold +0.101 ns, port-register skew 0.406 ns at ss, clock slew 109 ps, 181.21 mW, IR drop 0.198%, 47,677 cells after synthesis, 43.74% utilization of the 8.140 mm2 die |
+| `balaton_sgm_eco1` | rep-eco1 | not signed off: the ECO was in its first round at this commit |
+| `balaton_sgm_eco2` | rep-eco2 | not run: it starts from rep-eco1's final database |
+| `balaton_sgm_w8_eco1` | rep-w8e1 | not signed off: the ECO was in its first round at this commit |
 
 ## Targets and results
 
@@ -267,8 +268,12 @@ column.
 
 ## Status
 
-At this commit: the derivative `balaton_sgm_w8` with the mended RTL is
-signed off (run rep-w8, SIGNOFF PASS). STATUS_OPEN_SENTENCE
+At this commit: the base `balaton_sgm` and the derivative `balaton_sgm_w8`
+with the mended RTL are signed off (runs rep-base and rep-w8, SIGNOFF PASS,
+29 passed each). Open: ECO 1, ECO 2 and the derivative's revision 1 on the
+new layouts. Their ECO runs (rep-eco1 and rep-w8e1) were in their first
+rounds when this commit was made, and rep-eco2 follows rep-eco1, so none
+of the three is signed off at this commit.
 
 Released, at their own commits and with the faults above: the base, ECO 1
 and ECO 2 (release 1.0, run rel-1 at 0b13b7a and rel-1b at f021252), the

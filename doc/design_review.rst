@@ -513,3 +513,46 @@ its revision 1, and each test fails on the RTL or flow before the mend.
      - low
      - The guard is 1.5 times the plan, half the bar, 54,000 logic cells.
      - the synthesis stage, seen to stop with a bar of 60,000 (run synth-guard)
+
+Found on the new layouts' runs
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Scan stitching made a line-buffer read register the head of the
+       derivative's chain 0, so ``scan_in[0]`` made it a port register, and
+       its leaf hangs under the delay buffer of the SRAM's clock: 0.555 ns
+       after the mean arrival of ``pix_clk``'s port registers at ss,
+       against 0.5 ns (first sign-off of run rep-w8).
+     - medium
+     - A stage after the last-violation passes (``flow/port_skew.tcl``)
+       moves the clock pin of a port register more than 80% of its limit
+       from the mean to the nearest ungated leaf whose registers arrive
+       closest to the mean, and routes both nets again.
+     - sign-off's clock check (0.368 ns after the move)
+   * - Y2
+     - An ``o21ai_1`` abutting an ``and2_0`` left their nitride poly cuts
+       0.16 um apart, under the 0.27 um of rule ``npc.2``, which asks that
+       such shapes be merged (first sign-off of run rep-base).
+     - medium
+     - The GDS writer merges every NPC gap under 0.27 um with a box in the
+       top cell.
+     - sign-off's DRC with the kit's deck; the writer's count of merged
+       gaps
+   * - Y3
+     - The ECO netlist patch took ``GATE_clone_N`` for a clone of
+       ``GATE`` but not ``GATE_clone_N_port_clone_M``, so the derivative's
+       winner registers seemed to change their clock and the revision's
+       first ECO round stopped.
+     - low
+     - Every clone suffix is stripped to find the gate of the patched
+       netlist.
+     - the ECO round of the derivative's revision 1 (run rep-w8e1)

@@ -281,9 +281,10 @@ derivative (release 1.1, run w8-rel4 at b0e8bb7) and its revision 1
 (release 1.2, run w8e1-rel at 1cd3836, a metal change of release 1.1's
 final database from its spare cells alone). `signoff/pending` has no row.
 
-Open besides the new layouts: CI passed `.ci/run` on a clean clone of
-df2b36b with an empty HOME in 677 s, at the lowest priority beside two
-layout runs; its own time at this commit is not yet known. Outside
+Open besides the new layouts: CI's own time at this commit is not yet
+known. A clean clone of 4f56f5e with an empty HOME passed `.ci/run` in 480
+s at the lowest priority beside two ECO runs (and one of df2b36b in 677 s
+beside two layout runs). Outside
 sign-off: the SRAM has no slow or fast view in the kit, so timing, power
 and IR drop through the macros are estimates; the kit's density deck
 measures each layer over the whole block only (no windows, no minimum), so

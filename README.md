@@ -232,9 +232,11 @@ merged RTL:
 
 ## Targets and results
 
-Timing is at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with 5% OCV; the
-SRAM has only a typical view, so figures through it are estimates. Every
-figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
+These are the figures of releases 1.0 to 1.2, built at their own commits
+with the faults mended since; those of the new layouts are in "Repairs
+after release 1.2" above. Timing is at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 with 5% OCV; the SRAM has only a typical view, so figures
+through it are estimates. Every figure comes from run rel-1 (commit 0b13b7a): its three `signoff run
 --record` runs and the project's scripts on the same databases. They equal
 those of the first sign-offs of fix-2, eco1-d and eco2-a, and those of the
 sign-offs of run rel-1b (commit f021252), which add the density figures. The derivative's column holds the figures from its release run w8-rel4

@@ -556,3 +556,14 @@ Found on the new layouts' runs
      - Every clone suffix is stripped to find the gate of the patched
        netlist.
      - the ECO round of the derivative's revision 1 (run rep-w8e1)
+   * - Y4
+     - The derivative's revision 1 by ECO (run rep-w8e1) hung its two new
+       ``pix_clk`` flip-flops on ``clknet_5_26__leaf_net37`` and
+       ``clknet_5_30__leaf_net37``, nets of the tree that drive the tree
+       stage's branch buffers, about 200 um away. Their clock pins broke
+       150 ps at tt, the last-violation stage put a buffer at each net's
+       driver that took all its loads, and sign-off's frozen clock tree
+       failed on 33 changed connections; one new pin stayed at 228 ps.
+     - open: the ECO must choose, for a new register, a leaf that clocks
+       flip-flops only, near its place.
+     - sign-off's frozen and clock checks of the revision

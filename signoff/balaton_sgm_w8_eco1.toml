@@ -75,7 +75,7 @@ reason = "the configuration and status requests and their acknowledges change on
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg", "u_regs.transfer_edge_valid"]
+from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg", "u_regs.transfer_edge_valid_reg"]
 reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"
 
 [[crossing]]

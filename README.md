@@ -228,7 +228,7 @@ merged RTL:
 | `balaton_sgm` | rep-base | SIGNOFF PASS, 29 passed (`runs/signoff_rep_base.txt`): setup +0.048 ns, hold +0.101 ns, port-register skew 0.406 ns at ss, clock slew 109 ps, 181.21 mW, IR drop 0.198%, 47,677 cells after synthesis, 43.74% utilization of the 8.140 mm2 die |
 | `balaton_sgm_eco1` | rep-eco1 | not signed off: the ECO was in its first round at this commit |
 | `balaton_sgm_eco2` | rep-eco2 | not run: it starts from rep-eco1's final database |
-| `balaton_sgm_w8_eco1` | rep-w8e1 | not signed off: the ECO was in its first round at this commit |
+| `balaton_sgm_w8_eco1` | rep-w8e1 | SIGNOFF FAIL: the ECO hung its two new `pix_clk` flip-flops on tree nets that drive branch buffers, and the last-violation stage's clock buffers then changed the frozen clock tree (33 connections) and left one clock pin at 228 ps at tt (design review, Y4); the crossing rule's name of the transfer bit is mended, not yet run |
 
 ## Targets and results
 
@@ -273,9 +273,10 @@ column.
 At this commit: the base `balaton_sgm` and the derivative `balaton_sgm_w8`
 with the mended RTL are signed off (runs rep-base and rep-w8, SIGNOFF PASS,
 29 passed each). Open: ECO 1, ECO 2 and the derivative's revision 1 on the
-new layouts. Their ECO runs (rep-eco1 and rep-w8e1) were in their first
-rounds when this commit was made, and rep-eco2 follows rep-eco1, so none
-of the three is signed off at this commit.
+new layouts. The derivative's revision 1 (run rep-w8e1) failed sign-off on
+its clock tree (design review, Y4); ECO 1 (run rep-eco1) was in its
+last-violation stage when this commit was made, and ECO 2 follows it, so
+none of the three is signed off at this commit.
 
 Released, at their own commits and with the faults above: the base, ECO 1
 and ECO 2 (release 1.0, run rel-1 at 0b13b7a and rel-1b at f021252), the

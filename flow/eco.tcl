@@ -414,11 +414,24 @@ for {set pass 0} {$pass < 40} {incr pass} {
 # fix-2 the census unit's new stage register settled 1.2 mm east of every
 # leaf of its clock gate, beside its load in the aggregator; its clock pin
 # read 0.73 ns of slew and its input cone stretched over 1.8 mm.
-proc leaf_center {net} {
+#
+# Only flip-flops count. The leaf nets that clock_leaves finds also drive
+# clock gates and the tree's own buffers: in the derivative's revision 1
+# on rep-w8 two new pix_clk flip-flops were moved 192 and 208 um to the
+# middle of the clock gates on tree nets clknet_5_26__leaf_net37 and
+# clknet_5_30__leaf_net37, which drive clock gates and branch buffers and
+# no flip-flop, and their clock pins read 228 ps of slew. A net qualifies
+# in the first pass only if every load is a flip-flop's clock pin (or an
+# antenna diode); the second pass, for a branch without such a net, takes
+# any net with a flip-flop load, and still centres on the flip-flops.
+proc leaf_center {net {strict 1}} {
   set points {}
   foreach iterm [loads $net] {
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {__s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend points [center [$iterm getInst]]
+    } elseif {$strict && ![regexp {__diode_} $master]} {
+      return ""
     }
   }
   if {![llength $points]} {
@@ -459,16 +472,19 @@ dict for {name root} $new_flops {
   set point [dict get $position $name]
   set best ""
   set leaves [branch_leaves $kind $parent]
-  foreach leaf $leaves {
-    if {[llength $leaves] > 4 && [dict exists $leaf_load [$leaf getName]] && [dict get $leaf_load [$leaf getName]] >= 2} continue
-    set middle_of_leaf [leaf_center $leaf]
-    if {$middle_of_leaf eq ""} continue
-    set step [distance $middle_of_leaf $point]
-    if {$best eq "" || $step < $best_step} {
-      set best $middle_of_leaf
-      set best_step $step
-      set best_leaf $leaf
+  foreach strict {1 0} {
+    foreach leaf $leaves {
+      if {[llength $leaves] > 4 && [dict exists $leaf_load [$leaf getName]] && [dict get $leaf_load [$leaf getName]] >= 2} continue
+      set middle_of_leaf [leaf_center $leaf $strict]
+      if {$middle_of_leaf eq ""} continue
+      set step [distance $middle_of_leaf $point]
+      if {$best eq "" || $step < $best_step} {
+        set best $middle_of_leaf
+        set best_step $step
+        set best_leaf $leaf
+      }
     }
+    if {$best ne ""} break
   }
   if {$best ne ""} {
     dict set position $name $best

@@ -42,33 +42,33 @@ balaton_sgm_eco2,synth_cells,47385
 balaton_sgm_eco2,timed_endpoints,34515
 balaton_sgm_eco2,wire_length_um,3.74082e+06
 balaton_sgm_w8,bench_pixels_per_clock,1
-balaton_sgm_w8,cell_area_um2,443823
+balaton_sgm_w8,cell_area_um2,444011
 balaton_sgm_w8,core_area_um2,6.34433e+06
 balaton_sgm_w8,die_area_um2,6.46054e+06
-balaton_sgm_w8,excepted_endpoints,90
+balaton_sgm_w8,excepted_endpoints,118
 balaton_sgm_w8,exceptions,13
-balaton_sgm_w8,hold_slack_ns,0.098279
+balaton_sgm_w8,hold_slack_ns,0.10104
 balaton_sgm_w8,max_delays_ns,53.24
 balaton_sgm_w8,period_ns,12.12
-balaton_sgm_w8,power_mw,141.658
-balaton_sgm_w8,setup_slack_ns,0.117032
-balaton_sgm_w8,synth_cells,34018
-balaton_sgm_w8,timed_endpoints,30616
-balaton_sgm_w8,wire_length_um,2.57933e+06
+balaton_sgm_w8,power_mw,141.549
+balaton_sgm_w8,setup_slack_ns,0.060787
+balaton_sgm_w8,synth_cells,34084
+balaton_sgm_w8,timed_endpoints,30637
+balaton_sgm_w8,wire_length_um,2.57572e+06
 balaton_sgm_w8_eco1,bench_pixels_per_clock,1
-balaton_sgm_w8_eco1,cell_area_um2,443823
+balaton_sgm_w8_eco1,cell_area_um2,444443
 balaton_sgm_w8_eco1,core_area_um2,6.34433e+06
 balaton_sgm_w8_eco1,die_area_um2,6.46054e+06
-balaton_sgm_w8_eco1,excepted_endpoints,92
+balaton_sgm_w8_eco1,excepted_endpoints,120
 balaton_sgm_w8_eco1,exceptions,13
-balaton_sgm_w8_eco1,hold_slack_ns,0.101182
+balaton_sgm_w8_eco1,hold_slack_ns,0.10104
 balaton_sgm_w8_eco1,max_delays_ns,53.24
 balaton_sgm_w8_eco1,period_ns,12.12
-balaton_sgm_w8_eco1,power_mw,141.671
-balaton_sgm_w8_eco1,setup_slack_ns,0.117925
-balaton_sgm_w8_eco1,synth_cells,34045
-balaton_sgm_w8_eco1,timed_endpoints,30628
-balaton_sgm_w8_eco1,wire_length_um,2.58397e+06
+balaton_sgm_w8_eco1,power_mw,141.593
+balaton_sgm_w8_eco1,setup_slack_ns,0.060787
+balaton_sgm_w8_eco1,synth_cells,34133
+balaton_sgm_w8_eco1,timed_endpoints,30661
+balaton_sgm_w8_eco1,wire_length_um,2.58352e+06
 balaton_sgm_w8_spare,bench_pixels_per_clock,1
 balaton_sgm_w8_spare,cell_area_um2,443823
 balaton_sgm_w8_spare,core_area_um2,6.34433e+06

@@ -377,7 +377,9 @@ define worst_paths
 	done
 endef
 
-.PHONY: paths eco1-paths eco2-paths
+# eco1-paths and eco2-paths are made by the pattern rule, which make does
+# not apply to a target declared phony
+.PHONY: paths
 paths: $(FINAL) $(FINAL_SPEF)
 	$(call worst_paths,$(FINAL),$(BUILD)/fix/final,$(BUILD)/paths)
 eco%-paths: $(BUILD)/eco%/final.odb $(BUILD)/eco%/final_max.spef

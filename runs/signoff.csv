@@ -14,19 +14,19 @@ balaton_sgm,synth_cells,47677
 balaton_sgm,timed_endpoints,34356
 balaton_sgm,wire_length_um,3.63451e+06
 balaton_sgm_eco1,bench_pixels_per_clock,1
-balaton_sgm_eco1,cell_area_um2,582849
+balaton_sgm_eco1,cell_area_um2,580484
 balaton_sgm_eco1,core_area_um2,8.00999e+06
 balaton_sgm_eco1,die_area_um2,8.1397e+06
-balaton_sgm_eco1,excepted_endpoints,90
+balaton_sgm_eco1,excepted_endpoints,92
 balaton_sgm_eco1,exceptions,13
-balaton_sgm_eco1,hold_slack_ns,0.100636
+balaton_sgm_eco1,hold_slack_ns,0.097586
 balaton_sgm_eco1,max_delays_ns,53.24
 balaton_sgm_eco1,period_ns,12.12
-balaton_sgm_eco1,power_mw,182.024
-balaton_sgm_eco1,setup_slack_ns,0.062588
-balaton_sgm_eco1,synth_cells,47380
-balaton_sgm_eco1,timed_endpoints,34485
-balaton_sgm_eco1,wire_length_um,3.72617e+06
+balaton_sgm_eco1,power_mw,181.613
+balaton_sgm_eco1,setup_slack_ns,0.035893
+balaton_sgm_eco1,synth_cells,47318
+balaton_sgm_eco1,timed_endpoints,34530
+balaton_sgm_eco1,wire_length_um,3.6992e+06
 balaton_sgm_eco2,bench_pixels_per_clock,1
 balaton_sgm_eco2,cell_area_um2,583576
 balaton_sgm_eco2,core_area_um2,8.00999e+06

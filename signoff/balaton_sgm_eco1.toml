@@ -114,19 +114,19 @@ except = [
   "u_regs.transfer_edge_threshold[4]_reg", "u_regs.transfer_edge_threshold[5]_reg",
   "u_regs.transfer_edge_threshold[6]_reg", "u_regs.transfer_edge_threshold[7]_reg",
   "u_regs.write_edge_threshold_reg",
-  "_74322_", "_74323_", "_74324_", "_74325_", "_74327_", "_74328_", "_74329_", "_74330_",
-  "_74331_", "_74332_", "_74333_", "_74334_", "_74335_", "_74336_", "_74337_", "_74338_",
-  "_74339_", "_74340_", "_74341_", "_74343_", "_74344_", "_74345_", "_74346_", "_74347_",
-  "_74348_", "_74349_", "_74350_", "_74351_", "_74352_", "_74353_", "_74354_", "_74355_",
-  "_74356_", "_74357_", "_74358_", "_74359_", "_74360_", "_74361_", "_74435_", "_74436_",
-  "place20185", "place20186", "place20187", "place23213",
-  "_64102_", "_64105_", "_64108_", "_64109_", "_64113_", "_64115_", "_64116_", "_64117_",
-  "_64119_", "_70336_", "_74448_", "place18960", "place18975", "place18979", "place23421",
-  "u_aggregator.u_cost_store.g_bank[2].u_bank.read_data[29]_reg", "u_regs.read_uniqueness_reg",
-  "u_window_predictor.g_entry[40].stored_base[4]_reg",
-  "u_window_predictor.g_entry[56].stored_base[1]_reg",
+  "_74281_", "_74282_", "_74283_", "_74284_", "_74286_", "_74287_", "_74288_", "_74289_",
+  "_74290_", "_74291_", "_74292_", "_74293_", "_74294_", "_74295_", "_74296_", "_74297_",
+  "_74298_", "_74299_", "_74300_", "_74302_", "_74303_", "_74304_", "_74305_", "_74306_",
+  "_74307_", "_74308_", "_74309_", "_74310_", "_74311_", "_74312_", "_74313_", "_74314_",
+  "_74315_", "_74316_", "_74317_", "_74318_", "_74319_", "_74320_", "_74406_", "_74407_",
+  "place23088",
+  "_64079_", "_64080_", "_64083_", "_64097_", "place18952",
+  "u_aggregator.u_cost_store.s5_up[8]_reg", "u_census.left_window[88]_reg",
+  "u_census.left_window[89]_reg", "u_census.left_window[90]_reg", "u_census.left_window[94]_reg",
+  "u_census.left_window[95]_reg", "u_census.left_window[96]_reg",
+  "u_window_predictor.s2_base_left[4]_reg",
 ]
-reason = "Written by flow/frozen_except.tcl from the revision's run: 37 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 44 gates of the replaced cones are swept, and 19 existing cells were moved by the repair's legalization or to make room."
+reason = "Written by flow/frozen_except.tcl from the revision's run: 37 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 41 gates of the replaced cones are swept, and 13 existing cells were moved by the repair's legalization or to make room."
 # except list: end
 
 [[goal]]

@@ -564,6 +564,9 @@ Found on the new layouts' runs
        150 ps at tt, the last-violation stage put a buffer at each net's
        driver that took all its loads, and sign-off's frozen clock tree
        failed on 33 changed connections; one new pin stayed at 228 ps.
-     - open: the ECO must choose, for a new register, a leaf that clocks
-       flip-flops only, near its place.
-     - sign-off's frozen and clock checks of the revision
+     - The ECO moves a new flip-flop to the middle of the flip-flops of a
+       leaf net whose loads are all flip-flop clock pins (diodes aside),
+       and falls back to any net with a flip-flop load only where a branch
+       has none.
+     - sign-off's frozen and clock checks of the revision (run rep-w8e1b:
+       clock slew 140 ps, frozen passed, 3 cells moved)

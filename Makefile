@@ -395,24 +395,35 @@ SIGNOFF_LOCK = $(BUILD)/signoff.lock
 # each with the scan, reset, latency, clock and floorplan scripts
 signoff: signoff-base signoff-eco1 signoff-eco2
 
+# The project's own scripts run first. A failed one is written to
+# own_checks.failed and sign-off still runs, so that every result of the
+# revision is made; the target then fails, naming the scripts that failed.
+define own_checks_end
+	@if [ -s $(1) ]; then echo "$(2): the project's own checks failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi
+endef
+
 signoff-base: $(GDS) $(VIEWS)
-	$(MAKE) gate
-	$(MAKE) check-clocks
-	CHECK_DB=$(FINAL) $(OPENROAD) flow/check_floorplan.tcl
+	@rm -f $(BUILD)/own_checks.failed
+	$(MAKE) gate || echo gate >> $(BUILD)/own_checks.failed
+	$(MAKE) check-clocks || echo check-clocks >> $(BUILD)/own_checks.failed
+	CHECK_DB=$(FINAL) $(OPENROAD) flow/check_floorplan.tcl || echo check_floorplan >> $(BUILD)/own_checks.failed
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN).toml --record
+	$(call own_checks_end,$(BUILD)/own_checks.failed,signoff-base)
 
 signoff-eco%: eco%-gds eco%-views
-	python3 tb/gate/run_reset.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/reset
-	python3 tb/gate/run_latency.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/latency
-	python3 tb/gate/run_scan.py $(BUILD)/eco$*/views/$(DESIGN).v $(BUILD)/eco$*/chains.txt --work $(BUILD)/eco$*/gate/scan
+	@rm -f $(BUILD)/eco$*/own_checks.failed
+	python3 tb/gate/run_reset.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/reset || echo gate_reset >> $(BUILD)/eco$*/own_checks.failed
+	python3 tb/gate/run_latency.py $(BUILD)/eco$*/views/$(DESIGN).v --work $(BUILD)/eco$*/gate/latency || echo gate_latency >> $(BUILD)/eco$*/own_checks.failed
+	python3 tb/gate/run_scan.py $(BUILD)/eco$*/views/$(DESIGN).v $(BUILD)/eco$*/chains.txt --work $(BUILD)/eco$*/gate/scan || echo scan_flush >> $(BUILD)/eco$*/own_checks.failed
 	@for corner in slow typical fast; do \
 	  BUILD_DIR=$(BUILD)/eco$* CHECK_DB=$(BUILD)/eco$*/final.odb SPEF_DIR=$(BUILD)/eco$* CORNER=$$corner \
 	    $(OPENROAD) flow/check_clocks.tcl > $(BUILD)/eco$*/check_clocks_$$corner.log 2>&1 \
-	    || { tail -5 $(BUILD)/eco$*/check_clocks_$$corner.log; exit 1; }; \
+	    || { tail -5 $(BUILD)/eco$*/check_clocks_$$corner.log; echo check_clocks_$$corner >> $(BUILD)/eco$*/own_checks.failed; }; \
 	done
-	CHECK_DB=$(BUILD)/eco$*/final.odb $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/eco$*/final.odb $(OPENROAD) flow/check_floorplan.tcl || echo check_floorplan >> $(BUILD)/eco$*/own_checks.failed
 	$(MAKE) eco$*-except
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN)_eco$*.toml --record
+	$(call own_checks_end,$(BUILD)/eco$*/own_checks.failed,signoff-eco$*)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED)

@@ -570,3 +570,16 @@ Found on the new layouts' runs
        has none.
      - sign-off's frozen and clock checks of the revision (run rep-w8e1b:
        clock slew 140 ps, frozen passed, 3 cells moved)
+   * - Y5
+     - ECO 2 on the new base (run rep-eco2) legalized its new cells beside
+       the register block's status logic, as the plan asks: 7 gates, 2
+       flip-flops, 2 repair buffers and 10 antenna diodes went into one
+       50 um bin, which rose from 69% to 75% of cell area. The floorplan
+       check holds every bin that holds the aggregator's, winner's or
+       register block's flip-flops to 70% on every final database, and
+       failed there; the ECO's placement does not look at bin density.
+     - open: the ECO should move a new cell out of a bin over 70% to the
+       nearest bin with room. Not made here, since a change of the ECO
+       script makes every ECO run again. ``make signoff-eco2`` now runs
+       sign-off after a failed own check and then fails, naming it.
+     - the floorplan check on the final database (``eco_density``)

@@ -121,19 +121,21 @@ eco1-excerpts: $(REV)/final.odb $(REV_SPEF)
 
 # The revision's own scripts and sign-off
 signoff-eco1: eco1-synth eco1-gds eco1-views
-	python3 tb/gate/run_reset.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/reset
-	python3 tb/gate/run_latency.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/latency
-	python3 tb/gate/run_scan.py $(REV)/views/$(DESIGN).v $(REV)/chains.txt --work $(REV)/gate/scan
+	@rm -f $(REV)/own_checks.failed
+	python3 tb/gate/run_reset.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/reset || echo gate_reset >> $(REV)/own_checks.failed
+	python3 tb/gate/run_latency.py $(REV)/views/$(DESIGN).v --work $(REV)/gate/latency || echo gate_latency >> $(REV)/own_checks.failed
+	python3 tb/gate/run_scan.py $(REV)/views/$(DESIGN).v $(REV)/chains.txt --work $(REV)/gate/scan || echo scan_flush >> $(REV)/own_checks.failed
 	@mkdir -p $(REV)/close
 	@for corner in slow typical fast; do \
 	  BUILD_DIR=$(REV) CHECK_DB=$(REV)/final.odb SPEF_DIR=$(REV) CORNER=$$corner \
 	    $(OPENROAD) flow/check_clocks.tcl > $(REV)/check_clocks_$$corner.log 2>&1 \
-	    || { tail -5 $(REV)/check_clocks_$$corner.log; exit 1; }; \
+	    || { tail -5 $(REV)/check_clocks_$$corner.log; echo check_clocks_$$corner >> $(REV)/own_checks.failed; continue; }; \
 	  sed -n '3,4p' $(REV)/close/clocks_$$corner.txt; \
 	done
-	CHECK_DB=$(REV)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+	CHECK_DB=$(REV)/final.odb $(OPENROAD) flow/check_floorplan.tcl || echo check_floorplan >> $(REV)/own_checks.failed
 	$(MAKE) eco1-except
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(DESIGN)_eco1.toml --record
+	$(call own_checks_end,$(REV)/own_checks.failed,w8 signoff-eco1)
 
 # Metal-only trial with the spare cells on the final database, judged by
 # signoff/balaton_sgm_w8_spare.toml. It is no part of the release, so

@@ -28,19 +28,19 @@ balaton_sgm_eco1,synth_cells,47318
 balaton_sgm_eco1,timed_endpoints,34530
 balaton_sgm_eco1,wire_length_um,3.6992e+06
 balaton_sgm_eco2,bench_pixels_per_clock,1
-balaton_sgm_eco2,cell_area_um2,583576
+balaton_sgm_eco2,cell_area_um2,581114
 balaton_sgm_eco2,core_area_um2,8.00999e+06
 balaton_sgm_eco2,die_area_um2,8.1397e+06
-balaton_sgm_eco2,excepted_endpoints,92
+balaton_sgm_eco2,excepted_endpoints,94
 balaton_sgm_eco2,exceptions,13
-balaton_sgm_eco2,hold_slack_ns,0.097203
+balaton_sgm_eco2,hold_slack_ns,0.0976
 balaton_sgm_eco2,max_delays_ns,53.24
 balaton_sgm_eco2,period_ns,12.12
-balaton_sgm_eco2,power_mw,182.016
-balaton_sgm_eco2,setup_slack_ns,0.062588
-balaton_sgm_eco2,synth_cells,47385
-balaton_sgm_eco2,timed_endpoints,34515
-balaton_sgm_eco2,wire_length_um,3.74082e+06
+balaton_sgm_eco2,power_mw,181.599
+balaton_sgm_eco2,setup_slack_ns,0.036392
+balaton_sgm_eco2,synth_cells,47361
+balaton_sgm_eco2,timed_endpoints,34549
+balaton_sgm_eco2,wire_length_um,3.71506e+06
 balaton_sgm_w8,bench_pixels_per_clock,1
 balaton_sgm_w8,cell_area_um2,444011
 balaton_sgm_w8,core_area_um2,6.34433e+06

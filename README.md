@@ -19,9 +19,12 @@ cells (release 1.2, below).
 
 Releases 1.0 to 1.2 hold three faults of the RTL that were found after
 release 1.2 and are mended at this commit in every revision, with two faults
-of the flow (below, "Repairs after release 1.2"). Their layouts are being
-made again: at this commit the base and the derivative are signed off, and
-the base's two revisions and the derivative's revision 1 are not yet.
+of the flow (below, "Repairs after release 1.2"). Their layouts were made
+again from the mended RTL, and all five designs end SIGNOFF PASS (runs
+rep-base, rep-eco1b, rep-eco2, rep-w8 and rep-w8e1b, figures from commit
+75c1e1c's flow); the project's own floorplan check fails on ECO 2's final
+database, one bin of the register block at 75% against 70% (design review,
+Y5, open).
 
 ![Routed layout](runs/route_rep_base.png)
 
@@ -211,7 +214,11 @@ the derivative whose scan chain made it a port register on the SRAM's
 delayed clock branch, 0.555 ns from the mean against 0.5), a merge of
 nitride poly cuts that abutting cells leave under 0.27 um apart in the GDS
 writer (one gap in the base, rule npc.2), and clock-gate clones of clones in
-the ECO netlist patch. The derivative's revision 1 is now an ECO of the
+the ECO netlist patch, and a clock-leaf rule in the ECO that hangs a new
+flip-flop only on a net that clocks flip-flops alone (design review, Y4:
+the first run of the derivative's revision 1 hung two on tree nets that
+drive clock gates and branch buffers, and failed the clock slew and the
+frozen clock tree). The derivative's revision 1 is now an ECO of the
 derivative's final database made by the base's ECO stages
 (`flow/eco.mk`), since the metal change of release 1.2 works on release
 1.1's database alone. Its script and release 1.1's digest
@@ -220,15 +227,18 @@ tree outside the build and CI; they run at commit 1cd3836 (`make
 signoff-w8` there).
 
 Status of the new layouts, all made in one working build folder from the
-merged RTL:
+merged RTL. The base and the derivative were started at commit 8721d91 and
+rerun by their stamps after the flow's mends of the previous session; a
+fresh clone of dd17ca3 made the derivative's final database again, byte for
+byte (run rel-w8). The three ECOs ran at commit 75c1e1c:
 
 | Design | Run | Result |
 | --- | --- | --- |
 | `balaton_sgm_w8` | rep-w8 | SIGNOFF PASS, 29 passed (`runs/signoff_rep_w8.txt`): setup +0.061 ns, hold +0.101 ns, port-register skew 0.368 ns at ss, clock slew 138 ps, 141.55 mW, IR drop 0.199%, 34,084 cells after synthesis |
 | `balaton_sgm` | rep-base | SIGNOFF PASS, 29 passed (`runs/signoff_rep_base.txt`): setup +0.048 ns, hold +0.101 ns, port-register skew 0.406 ns at ss, clock slew 109 ps, 181.21 mW, IR drop 0.198%, 47,677 cells after synthesis, 43.74% utilization of the 8.140 mm2 die |
-| `balaton_sgm_eco1` | rep-eco1 | not signed off: the ECO was in its first round at this commit |
-| `balaton_sgm_eco2` | rep-eco2 | not run: it starts from rep-eco1's final database |
-| `balaton_sgm_w8_eco1` | rep-w8e1 | SIGNOFF FAIL: the ECO hung its two new `pix_clk` flip-flops on tree nets that drive branch buffers, and the last-violation stage's clock buffers then changed the frozen clock tree (33 connections) and left one clock pin at 228 ps at tt (design review, Y4); the crossing rule's name of the transfer bit is mended, not yet run |
+| `balaton_sgm_eco1` | rep-eco1b | SIGNOFF PASS, 30 passed, frozen included (`runs/signoff_rep_eco1.txt`): setup +0.036 ns, hold +0.098 ns, port-register skew 0.431 ns at ss, clock slew 131 ps, 181.61 mW, IR drop 0.198%, 47,318 cells after synthesis of the patched copy, 13 cells moved |
+| `balaton_sgm_eco2` | rep-eco2 | SIGNOFF PASS, 30 passed, frozen included (`runs/signoff_rep_eco2.txt`): setup +0.036 ns, hold +0.098 ns, port-register skew 0.434 ns at ss, clock slew 132 ps, 181.60 mW, IR drop 0.198%, 47,361 cells, 4 cells moved. The project's floorplan check failed: one 50 um bin of the register block at 75% of cell area, 70 at most (design review, Y5, open); gate-level reset, latency, scan flush and the clock check passed |
+| `balaton_sgm_w8_eco1` | rep-w8e1b | SIGNOFF PASS, 30 passed, frozen included (`runs/signoff_rep_w8e1.txt`): setup +0.061 ns, hold +0.101 ns, port-register skew 0.368 ns at ss, clock slew 140 ps, 141.59 mW, IR drop 0.199%, 34,133 cells, 3 cells moved |
 
 ## Targets and results
 
@@ -270,13 +280,18 @@ column.
 
 ## Status
 
-At this commit: the base `balaton_sgm` and the derivative `balaton_sgm_w8`
-with the mended RTL are signed off (runs rep-base and rep-w8, SIGNOFF PASS,
-29 passed each). Open: ECO 1, ECO 2 and the derivative's revision 1 on the
-new layouts. The derivative's revision 1 (run rep-w8e1) failed sign-off on
-its clock tree (design review, Y4); ECO 1 (run rep-eco1) was in its
-last-violation stage when this commit was made, and ECO 2 follows it, so
-none of the three is signed off at this commit.
+At this commit all five designs with the mended RTL are signed off in one
+working build folder: the base `balaton_sgm` (run rep-base), ECO 1 (run
+rep-eco1b), ECO 2 (run rep-eco2), the derivative `balaton_sgm_w8` (run
+rep-w8, and again at 75c1e1c to record its figures, run rep-w8r) and its
+revision 1 (run rep-w8e1b), SIGNOFF PASS each, with the project's
+gate-level reset, latency and scan flush and the clock check passing on
+each final database. Open: the project's floorplan check fails on ECO 2's
+final database (`eco_density`, one bin at 75% against 70%, design review
+Y5), so `make signoff-eco2`, and with it `make signoff`, ends in an error
+after sign-off has passed; no release run from an empty folder was made of
+the base and its revisions (the derivative's, run rel-w8, is in "Repairs
+after release 1.2" in the runs record).
 
 Released, at their own commits and with the faults above: the base, ECO 1
 and ECO 2 (release 1.0, run rel-1 at 0b13b7a and rel-1b at f021252), the

@@ -376,6 +376,11 @@ Known weaknesses:
   not seen by the bench, whose frames all begin with an edge winner
   (specification, "Revision 2: window-edge rejection", "Verification"); a
   mutant that removes it survives the bench.
+- ECO placement ignores bin density: ECO 2 on the new layout filled one
+  50 um bin of the register block to 75% of cell area, and ECO 1 left the
+  same bin at 69%, against the floorplan's 70% (design review, Y5). The
+  floorplan check fails on ECO 2's final database; sign-off does not judge
+  the rule.
 - The intake's stripe count holds the pixel stream at most 8 stripes ahead
   of the DMA's row 0, and a DMA that skips the rows of an aborted or short
   stripe puts the streams out of step until a pixel reset, which the engine

@@ -229,8 +229,10 @@ signoff-w8` there).
 Status of the new layouts, all made in one working build folder from the
 merged RTL. The base and the derivative were started at commit 8721d91 and
 rerun by their stamps after the flow's mends of the previous session; a
-fresh clone of dd17ca3 made the derivative's final database again, byte for
-byte (run rel-w8). The three ECOs ran at commit 75c1e1c:
+release run from an empty folder in a fresh clone of dd17ca3 (run rel-w8,
+`make signoff-w8`, 2 h 37 min) made the derivative and its revision 1
+again, byte for byte, and signed both off with the same figures. The three
+ECOs ran at commit 75c1e1c:
 
 | Design | Run | Result |
 | --- | --- | --- |
@@ -290,8 +292,8 @@ each final database. Open: the project's floorplan check fails on ECO 2's
 final database (`eco_density`, one bin at 75% against 70%, design review
 Y5), so `make signoff-eco2`, and with it `make signoff`, ends in an error
 after sign-off has passed; no release run from an empty folder was made of
-the base and its revisions (the derivative's, run rel-w8, is in "Repairs
-after release 1.2" in the runs record).
+the base and its revisions (about five hours here); the derivative's and
+its revision's was (run rel-w8).
 
 Released, at their own commits and with the faults above: the base, ECO 1
 and ECO 2 (release 1.0, run rel-1 at 0b13b7a and rel-1b at f021252), the
@@ -299,10 +301,9 @@ derivative (release 1.1, run w8-rel4 at b0e8bb7) and its revision 1
 (release 1.2, run w8e1-rel at 1cd3836, a metal change of release 1.1's
 final database from its spare cells alone). `signoff/pending` has no row.
 
-Open besides the new layouts: CI's own time at this commit is not yet
-known. A clean clone of 4f56f5e with an empty HOME passed `.ci/run` in 480
-s at the lowest priority beside two ECO runs (and one of df2b36b in 677 s
-beside two layout runs). Outside
+CI: a clean clone of 14291e0 with an empty HOME passed `.ci/run` in 456 s
+at the lowest priority beside a layout run; later commits change documents
+and records only. Outside
 sign-off: the SRAM has no slow or fast view in the kit, so timing, power
 and IR drop through the macros are estimates; the kit's density deck
 measures each layer over the whole block only (no windows, no minimum), so

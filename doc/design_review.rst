@@ -578,8 +578,13 @@ Found on the new layouts' runs
        check holds every bin that holds the aggregator's, winner's or
        register block's flip-flops to 70% on every final database, and
        failed there; the ECO's placement does not look at bin density.
-     - open: the ECO should move a new cell out of a bin over 70% to the
-       nearest bin with room. Not made here, since a change of the ECO
-       script makes every ECO run again. ``make signoff-eco2`` now runs
-       sign-off after a failed own check and then fails, naming it.
+     - open. A rule that moves a new cell whose bin would pass 65% into
+       the nearest bin with room (``flow/trials/eco_bin_density.patch``,
+       not in the build) kept ECO 2's own cells out of the bin in a trial
+       (run y5-trial: 69.3% after round 1), but round 2's repair buffers
+       and 18 antenna diodes took it to 71.7%; the bin already holds 68.6%
+       after ECO 1, so ECO 1 must keep it lower too, and the diodes need
+       room. A change of the ECO script makes every ECO run again.
+       ``make signoff-eco2`` now runs sign-off after a failed own check and
+       then fails, naming it.
      - the floorplan check on the final database (``eco_density``)

@@ -381,7 +381,9 @@ Known weaknesses:
   50 um bin of the register block to 75% of cell area, and ECO 1 left the
   same bin at 69%, against the floorplan's 70% (design review, Y5). The
   floorplan check fails on ECO 2's final database; sign-off does not judge
-  the rule.
+  the rule. A rule that spreads new ECO cells (`flow/trials/`, not in the
+  build) kept ECO 2's own cells out of the bin in a trial, but its repair
+  buffers and antenna diodes still took the bin to 71.7% (run y5-trial).
 - The intake's stripe count holds the pixel stream at most 8 stripes ahead
   of the DMA's row 0, and a DMA that skips the rows of an aborted or short
   stripe puts the streams out of step until a pixel reset, which the engine
@@ -396,7 +398,7 @@ Known weaknesses:
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check; `flow/trials/` holds a tried change that is not in the build (the ECO bin-density rule, design review Y5) |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table, run records, layout picture and report excerpts |

@@ -21,8 +21,8 @@ Releases 1.0 to 1.2 hold three faults of the RTL that were found after
 release 1.2 and are mended at this commit in every revision, with two faults
 of the flow (below, "Repairs after release 1.2"). Their layouts were made
 again from the mended RTL, and all five designs end SIGNOFF PASS (runs
-rep-base, rep-eco1b, rep-eco2, rep-w8 and rep-w8e1b, figures from commit
-75c1e1c's flow); the project's own floorplan check fails on ECO 2's final
+rep-base, rep-eco1b, rep-eco2, rep-w8 and rep-w8e1b; the ECOs with the flow
+of commit 75c1e1c); the project's own floorplan check fails on ECO 2's final
 database, one bin of the register block at 75% against 70% (design review,
 Y5, open).
 

@@ -301,9 +301,9 @@ derivative (release 1.1, run w8-rel4 at b0e8bb7) and its revision 1
 (release 1.2, run w8e1-rel at 1cd3836, a metal change of release 1.1's
 final database from its spare cells alone). `signoff/pending` has no row.
 
-CI: a clean clone of 14291e0 with an empty HOME passed `.ci/run` in 456 s
-at the lowest priority beside a layout run; later commits change documents
-and records only. Outside
+CI: a clean clone of 452ff8c with an empty HOME passed `.ci/run` in 422 s
+on an otherwise idle machine (one of 14291e0 in 456 s at the lowest
+priority beside a layout run); later commits change the README only. Outside
 sign-off: the SRAM has no slow or fast view in the kit, so timing, power
 and IR drop through the macros are estimates; the kit's density deck
 measures each layer over the whole block only (no windows, no minimum), so

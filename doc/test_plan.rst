@@ -699,7 +699,7 @@ Each scene is random texture with noise of +-2, as for the base's cases.
 The figures count the output pixels whose whole window lies right of the
 stripe's left edge (x - b >= 9), in configuration 1. Pixels further left
 have positions whose right-image column lies outside the stripe, and they
-can win at position 0, as the first pixel of every line does.
+can win at position 0, as the first pixel of a line often does.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Window-edge rejection: testbench
 
 diff --git a/tb/balaton_sgm_tb.sv b/tb/balaton_sgm_tb.sv
-index dd588a4..12d443d 100644
+index 9183f2a..4d175ab 100644
 --- a/tb/balaton_sgm_tb.sv
 +++ b/tb/balaton_sgm_tb.sv
 @@ -18,6 +18,9 @@ module balaton_sgm_tb;
@@ -14,7 +14,7 @@ index dd588a4..12d443d 100644
    localparam real HCLK_NS = 20.0;
    localparam real CONFIG_WINDOW_NS = 400.0;
    localparam real RESET_LENGTH_NS = 80.0;
-@@ -260,6 +263,11 @@ module balaton_sgm_tb;
+@@ -263,6 +266,11 @@ module balaton_sgm_tb;
      return base;
    endfunction
  
@@ -26,7 +26,7 @@ index dd588a4..12d443d 100644
    function automatic int blocks_across(int c);
      return (case_width[c] + 7) / 8;
    endfunction
-@@ -284,18 +292,38 @@ module balaton_sgm_tb;
+@@ -287,18 +295,38 @@ module balaton_sgm_tb;
      return store[case_expected[c] + config_index * across * down + (y - 2) * across + (x - 2)][15:0];
    endfunction
  
@@ -66,7 +66,7 @@ index dd588a4..12d443d 100644
    task automatic load_case(input string name, output int index);
      string path;
      int base;
-@@ -326,7 +354,7 @@ module balaton_sgm_tb;
+@@ -329,7 +357,7 @@ module balaton_sgm_tb;
      width = int'(store[base + 1]);
      height = int'(store[base + 2]);
      configs = int'(store[base + 5]);
@@ -75,7 +75,7 @@ index dd588a4..12d443d 100644
          || (words == 2 && configs != 2)) begin
        fail($sformatf("case %s: header out of range (X %0d, Y %0d, %0d configurations)", name, width, height, configs));
        verdict();
-@@ -367,7 +395,8 @@ module balaton_sgm_tb;
+@@ -370,7 +398,8 @@ module balaton_sgm_tb;
            word = model_word(index, k, x, y);
            row_invalid = case_late[index][y / 8];
            base_value = row_invalid ? 0 : window_base(int'(prediction_word(index, x / 8, y / 8)));
@@ -85,7 +85,7 @@ index dd588a4..12d443d 100644
                || int'(word[6:0]) < base_value || int'(word[6:0]) >= base_value + WINDOW) begin
              problems++;
              if (problems <= 3)
-@@ -389,6 +418,56 @@ module balaton_sgm_tb;
+@@ -392,6 +421,56 @@ module balaton_sgm_tb;
    bit [31:0] reg_threshold = EDGE_RESET;
    bit [31:0] status_expect = '0;
  
@@ -142,7 +142,7 @@ index dd588a4..12d443d 100644
    // Each event gives the register state after it. A stripe may use the state
    // of any event that lies in the window before its row-4 beat.
    localparam int EVENT_LIMIT = 8192;
-@@ -582,6 +661,8 @@ module balaton_sgm_tb;
+@@ -585,6 +664,8 @@ module balaton_sgm_tb;
      want_last = (beat.x == case_width[c] - 3);
      want_user[0] = (beat.x == 2 && beat.y == 2);
      want_user[1] = want_user[0] && case_frame[c];
@@ -151,7 +151,7 @@ index dd588a4..12d443d 100644
      if (last != want_last || user != want_user)
        fail($sformatf("stripe %0d (%s) pixel (%0d, %0d): tlast %0d tuser %0d, expected tlast %0d tuser %0d",
                       stripe, case_name[c], beat.x, beat.y, last, user, want_last, want_user));
-@@ -590,6 +671,8 @@ module balaton_sgm_tb;
+@@ -593,6 +674,8 @@ module balaton_sgm_tb;
          fail($sformatf("stripe %0d (%s) pixel (%0d, %0d) of an invalid block row: %04h, expected the invalid flag and base 0",
                         stripe, case_name[c], beat.x, beat.y, data));
          stripe_failed[stripe]++;
@@ -160,7 +160,7 @@ index dd588a4..12d443d 100644
        end
      end else begin
        if (!stripe_resolved[stripe])
-@@ -614,6 +697,8 @@ module balaton_sgm_tb;
+@@ -617,6 +700,8 @@ module balaton_sgm_tb;
            if (choice_alive[stripe][i] && expected_word(c, choice_config[stripe][i], choice_uniqueness[stripe][i], beat.x, beat.y) != data)
              choice_alive[stripe][i] = 1'b0;
          end
@@ -169,7 +169,7 @@ index dd588a4..12d443d 100644
        end
      end
      stripe_checked[stripe]++;
-@@ -795,7 +880,11 @@ module balaton_sgm_tb;
+@@ -812,7 +897,11 @@ module balaton_sgm_tb;
                reg_uniqueness = uniqueness_read(request.data);
                config_event(end_time, end_time);
              end
@@ -182,7 +182,7 @@ index dd588a4..12d443d 100644
              ADDRESS_EDGE: begin
                reg_threshold = threshold_read(request.data);
                config_event(end_time, end_time);
-@@ -808,6 +897,8 @@ module balaton_sgm_tb;
+@@ -825,6 +914,8 @@ module balaton_sgm_tb;
          if (data_waits != 1)
            fail($sformatf("read of %03h had %0d wait states, expected 1", request.address, data_waits));
          want = (request.check == CHECK_VALUE) ? request.value : register_value(request.address, request.size);
@@ -191,7 +191,7 @@ index dd588a4..12d443d 100644
          if (request.check != CHECK_NONE && rdata_seen != want)
            fail($sformatf("read of %03h (size %0d): %08h, expected %08h", request.address, request.size, rdata_seen, want));
        end
-@@ -873,6 +964,7 @@ module balaton_sgm_tb;
+@@ -890,6 +981,7 @@ module balaton_sgm_tb;
        reg_uniqueness = UNIQUENESS_RESET;
        reg_threshold = EDGE_RESET;
        status_expect = '0;
@@ -199,7 +199,7 @@ index dd588a4..12d443d 100644
        config_event(hreset_fall_time, 1.0e15);
        hreset_event = event_total - 1;
      end
-@@ -882,6 +974,7 @@ module balaton_sgm_tb;
+@@ -899,6 +991,7 @@ module balaton_sgm_tb;
          hresetn = 1'b1;
          hreset_release_at = -1.0;
          hreset_release_time = $realtime;
@@ -207,7 +207,7 @@ index dd588a4..12d443d 100644
          if (hreset_event >= 0)
            event_firm[hreset_event] = $realtime;
        end
-@@ -966,11 +1059,17 @@ module balaton_sgm_tb;
+@@ -983,11 +1076,17 @@ module balaton_sgm_tb;
      ahb_read(ADDRESS_EDGE);
    endtask
  
@@ -227,7 +227,7 @@ index dd588a4..12d443d 100644
      if (value != expected)
        fail($sformatf("%s: STATUS %08h, expected %08h", what, value, expected));
      else
-@@ -989,6 +1088,9 @@ module balaton_sgm_tb;
+@@ -1006,6 +1105,9 @@ module balaton_sgm_tb;
  
    task automatic hreset_assert();
      hresetn = 1'b0;
@@ -237,7 +237,7 @@ index dd588a4..12d443d 100644
      hreset_fell = 1'b1;
      hreset_fall_time = $realtime;
    endtask
-@@ -1002,6 +1104,7 @@ module balaton_sgm_tb;
+@@ -1019,6 +1121,7 @@ module balaton_sgm_tb;
  
    task automatic pix_reset_assert();
      pix_rst_n = 1'b0;
@@ -245,7 +245,7 @@ index dd588a4..12d443d 100644
      pix_abort = 1'b1;
      foreach (expect_queue[i])
        stripe_expected[expect_queue[i].stripe]--;
-@@ -1057,6 +1160,9 @@ module balaton_sgm_tb;
+@@ -1075,6 +1178,9 @@ module balaton_sgm_tb;
    int plan_error_column = 0;
    int plan_stop_line = -1;
    int plan_stop_column = 0;
@@ -255,7 +255,7 @@ index dd588a4..12d443d 100644
    longint  error_edge = 0;
    realtime error_time = 0.0;
  
-@@ -1086,6 +1192,9 @@ module balaton_sgm_tb;
+@@ -1104,6 +1210,9 @@ module balaton_sgm_tb;
      plan_error_column = 0;
      plan_stop_line = -1;
      plan_stop_column = 0;
@@ -265,7 +265,7 @@ index dd588a4..12d443d 100644
      dma_gap_percent = 0;
      dma_pace = 0;
      dma_pace_row = 1;
-@@ -1156,6 +1265,9 @@ module balaton_sgm_tb;
+@@ -1174,6 +1283,9 @@ module balaton_sgm_tb;
            repeat (random_range(1, plan_gap_longest))
              pixel_idle();
          end
@@ -275,7 +275,7 @@ index dd588a4..12d443d 100644
          data = (column < width) ? pixel_word(c, column, row) : 16'(random_next());
          user = (row == 0 && column == 0) ? {case_frame[c], 1'b1} : 2'b00;
          pixel_beat(data, column == length - 1, user);
-@@ -2435,6 +2547,240 @@ module balaton_sgm_tb;
+@@ -2987,6 +3099,368 @@ module balaton_sgm_tb;
      check_registers();
    endtask
  
@@ -513,10 +513,138 @@ index dd588a4..12d443d 100644
 +    note($sformatf("%0d edge winners seen", edge_winners_seen));
 +  endtask
 +
++  // Window-edge flag behind a status word
++
++  localparam int BEHIND_TRIES = 6;
++  localparam int BEHIND_GAPS = 9;
++
++  // A frame-start stripe of narrow cut after pixel (2, 2), its only output
++  // pixel and an edge winner, by a stripe start without s_pix_tlast g idle
++  // cycles after column 4 of input row 4. Its LINE_ERROR takes the status
++  // crossing 0 to 8 pix_clk edges before the edge winner does. Each try
++  // starts after a pixel reset and a lead of 0 to 39 idle cycles, so that the
++  // output beat falls at a random phase of hclk.
++  task automatic run_window_edge_behind_word();
++    int c;
++    bit taken;
++    load_case("narrow", c);
++
++    // Hold the case to what the checks below need
++    if (!case_frame[c] || case_width[c] != 16 || window_base(int'(prediction_word(c, 0, 0))) != 0
++        || !model_word(c, 0, 2, 2)[7] || !edge_winner(c, model_word(c, 0, 2, 2), 2, 2))
++      fail($sformatf("case %s: expected a frame start of 16 columns whose pixel (2, 2) is an edge winner at base 0",
++                     case_name[c]));
++    write_config(c, 0);
++    #(CONFIG_WINDOW_NS);
++
++    for (int gap = 0; gap < BEHIND_GAPS; gap++) begin
++      int kept;
++      kept = 0;
++      for (int trial = 0; trial < BEHIND_TRIES; trial++) begin
++        int        stripe;
++        int        id;
++        longint    output_edge;
++        realtime   output_at;
++        realtime   read_end;
++        realtime   phase;
++        bit        second_started;
++        bit [15:0] data;
++        bit [1:0]  user;
++        bit [31:0] value;
++        plan_defaults();
++        ahb_drain();
++
++        // Start the reset after a rising edge, clear of the falling edge at which the monitor samples
++        @(posedge pix_clk);
++        #(1.0);
++        pix_reset_pulse();
++        repeat (random_below(40))
++          pixel_idle();
++
++        // Send rows 0 to 3 and row 4 up to column 4, then the next stripe's
++        // first beat, and the block row 0 of both stripes with every base 0
++        stripe = new_stripe(c);
++        plan_stop_line = 4;
++        plan_stop_column = 5;
++        second_started = 1'b0;
++        fork
++          begin
++            start_stripe(stripe);
++            output_edge = edge_count + 1 + LATENCY;
++            output_at = edge_time(output_edge);
++            phase = output_at - hclk_posedge_time;
++            phase -= HCLK_NS * $floor(phase / HCLK_NS);
++
++            // Read STATUS with a data phase that ends at the first hclk edge
++            // at least 5 hclk cycles after the output beat of (2, 2)
++            read_end = hclk_posedge_time;
++            while (read_end < output_at + 5.0 * HCLK_NS - 0.001)
++              read_end += HCLK_NS;
++            id = ahb_post(KIND_SLAVE, 1'b0, ADDRESS_STATUS, '0, 3'd2, CHECK_NONE, '0, read_end - 2.0 * HCLK_NS - 1.0);
++            repeat (gap)
++              pixel_idle();
++            pixel_beat(16'(random_next()), 1'b0, 2'b01);
++            second_started = 1'b1;
++            pixel_idle();
++
++            // Check the output beat of (2, 2): invalid, a winner at a window end of base 0, and the frame start
++            while (edge_count + 1 < output_edge)
++              @(negedge pix_clk);
++            data = m_dsp_tdata;
++            user = m_dsp_tuser;
++            if (!m_dsp_tvalid || !data[7] || !window_end(int'(data[6:0])) || user != 2'b11)
++              fail($sformatf("WINDOW_EDGE behind LINE_ERROR, g %0d, try %0d: output beat of (2, 2) valid %0d data %04h tuser %0d, expected an invalid edge winner with tuser 3",
++                             gap, trial, m_dsp_tvalid, data, user));
++          end
++          begin
++            wait_started(stripe);
++            for (int j = 0; j < blocks_across(c); j++)
++              dma_beat(8'd0, j == 0, j == blocks_across(c) - 1, taken);
++            dma_idle();
++            while (!second_started)
++              dma_idle();
++            for (int j = 0; j < blocks_across(c); j++)
++              dma_beat(8'd0, j == 0, j == blocks_across(c) - 1, taken);
++            dma_idle();
++          end
++        join
++        plan_defaults();
++
++        // Judge WINDOW_EDGE at the timed read, then both bits once every event has crossed
++        ahb_wait(id);
++        value = ahb_read_data[id];
++        if (ahb_end_time[id] < read_end - 0.001 || ahb_end_time[id] > read_end + 0.001)
++          fail($sformatf("WINDOW_EDGE behind LINE_ERROR, g %0d, try %0d: the STATUS read ended %0.2f ns after the output beat, planned %0.2f ns",
++                         gap, trial, ahb_end_time[id] - output_at, read_end - output_at));
++        if (value[3])
++          kept++;
++        else
++          fail($sformatf("WINDOW_EDGE behind LINE_ERROR, g %0d, try %0d, output beat %0.2f ns after an hclk edge: STATUS %08h at a read that ended %0.2f ns after it, WINDOW_EDGE clear",
++                         gap, trial, phase, value, ahb_end_time[id] - output_at));
++        #(20.0 * HCLK_NS);
++        ahb_read_back(ADDRESS_STATUS, value);
++        if (value != (LINE_ERROR | WINDOW_EDGE))
++          fail($sformatf("WINDOW_EDGE behind LINE_ERROR, g %0d, try %0d: STATUS %08h 20 hclk cycles later, expected %08h",
++                         gap, trial, value, LINE_ERROR | WINDOW_EDGE));
++        if (value != 0) begin
++          ahb_write(ADDRESS_STATUS, value);
++          ahb_read_value(ADDRESS_STATUS, '0);
++        end
++      end
++      note($sformatf("WINDOW_EDGE behind LINE_ERROR, g %0d: set at the read 5 hclk cycles after the edge winner in %0d of %0d tries",
++                     gap, kept, BEHIND_TRIES));
++    end
++
++    // End with a pixel reset, since the last try leaves a stripe open
++    @(posedge pix_clk);
++    #(1.0);
++    pix_reset_pulse();
++  endtask
++
    // Main
  
    initial begin
-@@ -2467,7 +2813,10 @@ module balaton_sgm_tb;
+@@ -3019,7 +3493,11 @@ module balaton_sgm_tb;
        "h_reset_even": run_h_reset_even();
        "both_resets": run_both_resets();
        "config_phase": run_config_phase();
@@ -524,6 +652,7 @@ index dd588a4..12d443d 100644
 +      "w1c": begin
 +        run_w1c();
 +        run_window_edge();
++        run_window_edge_behind_word();
 +      end
        "errors": run_errors();
        "widths": run_widths();

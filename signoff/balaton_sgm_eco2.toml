@@ -60,6 +60,11 @@ from = ["u_regs.transfer_req", "u_regs.taken_ack", "u_regs.status_req", "u_regs.
 reason = "the configuration and status requests and their acknowledges change only after the other side has answered the last change, so each level is held until it has crossed two stages"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.window_edge_toggle"]
+reason = "the window-edge toggle changes at most once a frame, at the frame's first edge winner, and frames are many hclk cycles apart, so each level is held until it has crossed two stages"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.transfer_p1", "u_regs.transfer_p2", "u_regs.transfer_uniqueness", "u_regs.transfer_edge_threshold[*]_reg"]
 reason = "the transfer register is held from the rise of the request until the acknowledge returns and is taken by the clock gate that the synchronized request enables"

@@ -47,7 +47,7 @@ index 1c84ead..add5789 100644
      .m_dsp_tvalid   (m_dsp_tvalid),
      .m_dsp_tlast    (m_dsp_tlast),
 diff --git a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
-index eefec2f..5b0f140 100644
+index e96873f..1e3e012 100644
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
 @@ -27,6 +27,7 @@ module sgm_regs (
@@ -104,10 +104,10 @@ index eefec2f..5b0f140 100644
 +    end
 +  end
 +
-   // Pass only the first window-edge event of a frame, so that the bit
-   // records frames and a clearing write holds until the next frame.
-   logic window_edge_seen;
-@@ -283,6 +312,7 @@ module sgm_regs (
+   // Pass only the first window-edge event of a frame. The bit then records
+   // frames, a clearing write holds until the next frame, and the toggle
+   // below changes at most once a frame, far slower than hclk can follow.
+@@ -317,6 +346,7 @@ module sgm_regs (
    // Read data, loaded in the wait state
    logic        read_clk;
    logic [31:0] read_word;
@@ -115,7 +115,7 @@ index eefec2f..5b0f140 100644
  
    always_comb begin
      read_word = '0;
-@@ -303,6 +333,10 @@ module sgm_regs (
+@@ -337,6 +367,10 @@ module sgm_regs (
      end
    end
  
@@ -126,7 +126,7 @@ index eefec2f..5b0f140 100644
    sgm_clock_gate u_read_gate (
      .clk     (hclk),
      .enable  (~hreadyout),
-@@ -314,7 +348,7 @@ module sgm_regs (
+@@ -348,7 +382,7 @@ module sgm_regs (
      if (!hresetn) begin
        hrdata <= '0;
      end else begin
@@ -135,7 +135,7 @@ index eefec2f..5b0f140 100644
      end
    end
  
-@@ -332,7 +366,7 @@ module sgm_regs (
+@@ -366,7 +400,7 @@ module sgm_regs (
        transfer_pending <= 1'b1;
        transfer_req <= 1'b0;
      end else begin
@@ -144,7 +144,7 @@ index eefec2f..5b0f140 100644
        if (transfer_start) begin
          transfer_req <= 1'b1;
        end else if (transfer_ack_synced) begin
-@@ -362,6 +396,14 @@ module sgm_regs (
+@@ -396,6 +430,14 @@ module sgm_regs (
      transfer_edge_threshold <= edge_threshold;
    end
  
@@ -159,7 +159,7 @@ index eefec2f..5b0f140 100644
    // Request into the pixel domain
    logic transfer_req_synced;
    logic taken_ack;
-@@ -422,6 +464,16 @@ module sgm_regs (
+@@ -456,6 +498,16 @@ module sgm_regs (
      end
    end
  
@@ -176,7 +176,7 @@ index eefec2f..5b0f140 100644
    // Shadows, loaded at the stripe's row 4
    logic shadow_clk;
  
-@@ -446,4 +498,15 @@ module sgm_regs (
+@@ -480,4 +532,15 @@ module sgm_regs (
      end
    end
  

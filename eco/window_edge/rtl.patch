@@ -60,7 +60,7 @@ index 9619033..1c84ead 100644
  
  endmodule
 diff --git a/rtl/sgm_regs.sv b/rtl/sgm_regs.sv
-index d3e7ee8..eefec2f 100644
+index d3e7ee8..e96873f 100644
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
 @@ -22,6 +22,8 @@ module sgm_regs (
@@ -72,12 +72,13 @@ index d3e7ee8..eefec2f 100644
    output logic [6:0]  cfg_p1,
    output logic [6:0]  cfg_p2,
    output logic [7:0]  cfg_uniqueness,
-@@ -172,16 +174,31 @@ module sgm_regs (
+@@ -172,6 +174,33 @@ module sgm_regs (
      end
    end
  
-+  // Pass only the first window-edge event of a frame, so that the bit
-+  // records frames and a clearing write holds until the next frame.
++  // Pass only the first window-edge event of a frame. The bit then records
++  // frames, a clearing write holds until the next frame, and the toggle
++  // below changes at most once a frame, far slower than hclk can follow.
 +  logic window_edge_seen;
 +  logic window_edge_first;
 +
@@ -91,26 +92,46 @@ index d3e7ee8..eefec2f 100644
 +    end
 +  end
 +
++  // Toggle on the frame's first edge winner, reset by hresetn alone
++  logic window_edge_toggle;
++
++  always_ff @(posedge pix_clk or negedge hreset_pix_n) begin
++    if (!hreset_pix_n) begin
++      window_edge_toggle <= 1'b0;
++    end else begin
++      window_edge_toggle <= window_edge_toggle ^ window_edge_first;
++    end
++  end
++
    // Status events of the pixel domain
--  logic [2:0] pixel_events;
--  logic [2:0] status_pending;
--  logic [2:0] status_raised;
--  logic [2:0] status_send;
-+  logic [3:0] pixel_events;
-+  logic [3:0] status_pending;
-+  logic [3:0] status_raised;
-+  logic [3:0] status_send;
-   logic       status_req;
-   logic       status_ack_synced;
-   logic       status_start;
+   logic [2:0] pixel_events;
+   logic [2:0] status_pending;
+@@ -241,16 +270,38 @@ module sgm_regs (
+     .q     (status_ack_synced)
+   );
  
--  assign pixel_events = {evt_pred_error, evt_pred_underrun, evt_line_error};
-+  assign pixel_events = {window_edge_first, evt_pred_error, evt_pred_underrun, evt_line_error};
-   assign status_raised = status_pending | pixel_events;
-   assign status_start = (status_req == status_ack_synced) & (|status_raised);
- 
-@@ -243,10 +260,10 @@ module sgm_regs (
- 
++  // Detect a change of the window-edge toggle on hclk
++  logic window_edge_synced;
++  logic window_edge_taken;
++  logic window_edge_take;
++
++  sgm_sync u_window_edge_sync (
++    .clk   (hclk),
++    .rst_n (hresetn),
++    .d     (window_edge_toggle),
++    .q     (window_edge_synced)
++  );
++
++  always_ff @(posedge hclk or negedge hresetn) begin
++    if (!hresetn) begin
++      window_edge_taken <= 1'b0;
++    end else begin
++      window_edge_taken <= window_edge_synced;
++    end
++  end
++
++  assign window_edge_take = window_edge_synced ^ window_edge_taken;
++
    // Sticky status, an event wins over a clear in the same cycle
    logic       status_clk;
 -  logic [2:0] status_clear;
@@ -123,16 +144,21 @@ index d3e7ee8..eefec2f 100644
  
    sgm_clock_gate u_status_gate (
      .clk     (hclk),
-@@ -259,7 +276,7 @@ module sgm_regs (
+-    .enable  (write_status | status_take),
++    .enable  (write_status | status_take | window_edge_take),
+     .scan_en (scan_en),
+     .gclk    (status_clk)
+   );
+@@ -259,7 +310,7 @@ module sgm_regs (
      if (!hresetn) begin
        status_flags <= '0;
      end else begin
 -      status_flags <= (status_flags & ~status_clear) | (status_send & {3{status_take}});
-+      status_flags <= (status_flags & ~status_clear) | (status_send & {4{status_take}});
++      status_flags <= (status_flags & ~status_clear) | {window_edge_take, status_send & {3{status_take}}};
      end
    end
  
-@@ -279,7 +296,7 @@ module sgm_regs (
+@@ -279,7 +330,7 @@ module sgm_regs (
        read_word = {24'd0, uniqueness_margin};
      end
      if (read_status) begin

@@ -970,6 +970,79 @@ proc clear_around {box {rows 1}} {
   return $cleared
 }
 
+# Keep 50 um bins under 65% of cell area. The floorplan check holds the
+# bins of the aggregator, winner and register block to 70%, and antenna
+# diodes come later beside their pins, so a new cell (the patch's own or a
+# repair buffer) whose bin would pass 65% moves to the nearest point, 15 um
+# inside its edges, of the nearest bin with room. Bins are counted from a
+# cell's lower-left corner, as the check counts them.
+set bin_size [expr {50 * $dbu}]
+set bin_room [expr {0.65 * 50.0 * 50.0}]
+set bin_inset [expr {15 * $dbu}]
+
+proc bin_key {x y} {
+  global core bin_size
+  return [list [expr {($x - [$core xMin]) / $bin_size}] [expr {($y - [$core yMin]) / $bin_size}]]
+}
+
+proc cell_area {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+set bin_area {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(decap|fill)_} [$master getName]]} continue
+  set box [$inst getBBox]
+  set key [bin_key [$box xMin] [$box yMin]]
+  dict set bin_area $key [expr {([dict exists $bin_area $key] ? [dict get $bin_area $key] : 0.0) + [cell_area $inst]}]
+}
+set spread 0
+foreach inst $changed {
+  if {[dict exists $before [$inst getName]]} continue
+  set area [cell_area $inst]
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set key [bin_key $left $bottom]
+  set used [expr {[dict exists $bin_area $key] ? [dict get $bin_area $key] : 0.0}]
+  if {$used + $area > $bin_room} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign $key column row
+    set best {}
+    for {set ring 1} {$ring <= 8 && ![llength $best]} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring} continue
+          set other [list [expr {$column + $dx}] [expr {$row + $dy}]]
+          if {([dict exists $bin_area $other] ? [dict get $bin_area $other] : 0.0) + $area > $bin_room} continue
+          set x0 [expr {[$core xMin] + [lindex $other 0] * $bin_size + $bin_inset}]
+          set y0 [expr {[$core yMin] + [lindex $other 1] * $bin_size + $bin_inset}]
+          set x [expr {min(max($left, $x0), $x0 + $bin_size - 2 * $bin_inset - $width)}]
+          set y [expr {min(max($bottom, $y0), $y0 + $bin_size - 2 * $bin_inset - $height)}]
+          if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} continue
+          set step [expr {hypot($x - $left, $y - $bottom)}]
+          if {![llength $best] || $step < [lindex $best 0]} {
+            set best [list $step $x $y $other]
+          }
+        }
+      }
+    }
+    if {[llength $best]} {
+      lassign $best step left bottom key
+      $inst setLocation $left $bottom
+      set used [expr {[dict exists $bin_area $key] ? [dict get $bin_area $key] : 0.0}]
+      incr spread
+    }
+  }
+  dict set bin_area $key [expr {$used + $area}]
+}
+progress "eco: $spread new cells moved to a bin under 65% of cell area"
+
 set cleared 0
 foreach inst $changed {
   if {![dict exists $before [$inst getName]]} {

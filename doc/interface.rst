@@ -443,7 +443,9 @@ Where requests meet
        several
      - every bit is set. Events that come while a status word is in flight
        set their bits with the next word, at most 5 ``pix_clk`` and 8
-       ``hclk`` cycles after their beat.
+       ``hclk`` cycles after their beat. ``WINDOW_EDGE`` (revision 2) crosses
+       apart from the word and is set at most 4 ``hclk`` cycles after the
+       output beat of its edge winner.
    * - winners at a window end on adjacent pixels, or many in one frame
        (revision 2)
      - ``WINDOW_EDGE`` is set once. After a clearing write, later ones of

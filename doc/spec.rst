@@ -845,28 +845,31 @@ before its first output pixel does not begin one.
 
 The pixel domain keeps a flag (``window_edge_seen``), which the first edge
 winner of a frame sets and the first beat of the next frame clears. Only the
-edge winner that sets the flag is a status event, so that the bit records
-frames. An edge winner on the first beat of a frame belongs to the new frame.
-The status crossing takes an edge winner at the edge that loads its output
-register, one edge before its output beat. ``WINDOW_EDGE`` is therefore set
-at most 4 ``hclk`` cycles after the output beat of that edge winner when no
-status word is in flight, and at most 2 ``pix_clk`` and 8 ``hclk`` cycles
-after it otherwise. It is cleared by writing 1, and an event wins over a
-clearing write in the same cycle, as for the other status bits.
+edge winner that sets the flag is an event, so that the bit records frames.
+An edge winner on the first beat of a frame belongs to the new frame. The
+event changes a toggle of its own (``window_edge_toggle``), which crosses to
+``hclk`` apart from the status word of the base events, so it never waits
+for a word in flight. The toggle changes at most once a frame, far less
+often than ``hclk`` can follow. It changes at the edge that loads the
+winner's output register, one edge before its output beat, and
+``WINDOW_EDGE`` is set at most 4 ``hclk`` cycles after the output beat of
+that edge winner, whatever status events came just before. It is cleared by
+writing 1, and an event wins over a clearing write in the same cycle, as
+for the other status bits.
 
 Because the flag is kept per frame, later edge winners of a frame do not set
 the bit again after a clearing write in that frame. To learn which frames had
 an edge winner, you should read and clear ``WINDOW_EDGE`` once per frame,
 between the last output beat of one frame and the first of the next. A read
-whose data phase ends at least 12 ``hclk`` cycles after that last beat sees
+whose data phase ends at least 5 ``hclk`` cycles after that last beat sees
 every edge winner of the frame.
 
 The flag is cleared by either reset: by ``pix_rst_n`` with the pixel
 pipeline, and by ``hresetn`` through its synchronizer into the pixel domain.
-The status crossing keeps the rule of the base and is reset by ``hresetn``
-alone. After a reset of either domain in mid-frame, the next edge winner of
-that frame sets ``WINDOW_EDGE`` again. The flag and the pixel side of the
-crossing leave ``hresetn`` at the second ``pix_clk`` edge after its rise. An
+The toggle and its receivers keep the rule of the status crossing and are
+reset by ``hresetn`` alone. After a reset of either domain in mid-frame, the
+next edge winner of that frame sets ``WINDOW_EDGE`` again. The flag and the
+toggle leave ``hresetn`` at the second ``pix_clk`` edge after its rise. An
 edge winner whose output beat is sampled while ``hresetn`` is low or at one
 of the first three ``pix_clk`` edges after the rise is therefore lost, and
 the flag then stays clear so that the next one is recorded. From the fourth
@@ -881,8 +884,8 @@ and ``s9_second``). The edge term is decoded from ``s9_position`` alone and
 joins the cone of ``m_dsp_tdata[7]``, and the winner adds no register. The
 same term, gated by ``s9_out``, is passed to the register block as the event
 (``evt_window_edge``) together with the frame start (``frame_start``), and
-the flag sits there beside the status crossing. The change adds four
-flip-flops:
+the flag and its crossing sit there beside the status crossing. The change
+adds six flip-flops:
 
 .. list-table::
    :header-rows: 1
@@ -893,25 +896,27 @@ flip-flops:
    * - ``u_regs.window_edge_seen``
      - ``pix_clk``
      - either reset
-   * - ``u_regs.status_pending[3]``
+   * - ``u_regs.window_edge_toggle``
      - ``pix_clk``
      - ``hresetn``, synchronized
-   * - ``u_regs.status_send[3]``
-     - ``pix_clk``, through ``u_status_send_gate``
-     - none
+   * - ``u_regs.u_window_edge_sync.first_stage``, ``second_stage``
+     - ``hclk``
+     - ``hresetn``
+   * - ``u_regs.window_edge_taken``
+     - ``hclk``
+     - ``hresetn``
    * - ``u_regs.status_flags[3]``
      - ``hclk``, through ``u_status_gate``
      - ``hresetn``
 
 In the synthesis of the patched copy with ``flow/synth.tcl``, the register
-block grows from 373 to 393 cells, the four flip-flops included, and the
-winner from 5,187 to 5,189 cells.
-Each new flip-flop is clocked like its neighbors in the same register
-(``pix_clk`` or the clock of ``u_status_send_gate`` or ``u_status_gate``), so
-it can join an existing clock leaf. The three ``pix_clk`` flip-flops join
-chains 0 to 4 and the ``hclk`` flip-flop joins chain 5. Bit 3 of the status
-word is one more bit of the existing status crossing, under the same request
-and acknowledge, so the crossing rules of the base cover it.
+block grows from 374 to 399 cells, the six flip-flops included, and the
+winner from 5,163 to 5,189 cells.
+Each new flip-flop is clocked like its neighbors (``pix_clk``, ``hclk`` or
+the clock of ``u_status_gate``), so it can join an existing clock leaf. The
+two ``pix_clk`` flip-flops join chains 0 to 4 and the four ``hclk``
+flip-flops join chain 5. The toggle is a synchronized crossing of its own,
+and the sign-off crossing rules of revision 2 name it with its reason.
 
 Verification
 ~~~~~~~~~~~~

@@ -629,8 +629,8 @@ The reset mutant proofs of the register block run on each revision too
 ``evt_window_edge`` and ``frame_start`` as free inputs. On the patched
 copies of both revisions, of the derivative and of its revision 1, each
 copy's script ended all six runs as expected (cover reached, unchanged copy
-and both mutants proved equal at 4 edges, both mutants failing at 0 edges)
-at commit 3ad2b56.
+and both mutants proved equal at 4 edges, both mutants failing at 0 edges),
+revision 1's at commit 3ad2b56 and the other three at commit 12bf2c0.
 
 Derivative of a window of 8
 ---------------------------

@@ -598,6 +598,9 @@ adds these cases to its bench:
   phase of ``hclk`` against ``pix_clk``.
 - A frame with no such pixel after a frame with many leaves the bit as
   software last cleared it.
+- The first edge winner of a frame follows a ``LINE_ERROR`` event by 0 to 8
+  ``pix_clk`` edges, and ``WINDOW_EDGE`` is read 5 ``hclk`` cycles after its
+  output beat (below).
 
 The edge-aware penalty revision must check that a ``PENALTY`` write, with 0
 in its reserved bits, leaves the threshold at its reset value of 255.
@@ -631,6 +634,36 @@ copies of both revisions, of the derivative and of its revision 1, each
 copy's script ended all six runs as expected (cover reached, unchanged copy
 and both mutants proved equal at 4 edges, both mutants failing at 0 edges),
 revision 1's at commit 3ad2b56 and the other three at commit 12bf2c0.
+
+Window-edge flag behind a status word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of ``test=w1c`` the window-edge revision's bench checks that an
+edge winner is not held back by a status word of the base events. Each try
+begins a frame with the case ``narrow`` (16 columns) and sends its block row
+0 as zeros, so that the base is 0. Input rows 0 to 3 are sent whole, each
+followed by 32 idle cycles, and input row 4 up to column 4. Pixel (2, 2) is
+then the stripe's only output pixel, and the bench checks that its output
+beat carries the invalid flag, a winner at a window end and
+``m_dsp_tuser`` = 3. After g idle cycles comes a stripe start without
+``s_pix_tlast``, whose ``LINE_ERROR`` reaches the status crossing 8 - g
+``pix_clk`` edges before the edge winner does. The DMA sends the second
+stripe's block row 0 as well.
+
+``STATUS`` is read with a data phase that ends at the first ``hclk`` edge at
+least 5 ``hclk`` cycles (100 ns) after the output beat of (2, 2), and
+``WINDOW_EDGE`` must be set in every try. A read 20 ``hclk`` cycles later must
+return exactly ``LINE_ERROR`` and ``WINDOW_EDGE``, which are then cleared. The
+gap g runs from 0 to 8 with six tries each, and each try follows a pixel
+reset and a lead of 0 to 39 idle cycles, so that the output beat falls at a
+random phase of ``hclk``. The run prints, for each g, the count of tries in
+which the first read held the bit. A design whose edge winner waits for the
+acknowledge of a word in flight sets it in only some tries for g = 5 and in
+none for g = 6 and 7.
+
+The derivative and its revision 1 (with ``EDGE_VALID`` at its reset value)
+run the same tries, since ``narrow`` written at a window of 8 also has an
+edge winner at base 0 at pixel (2, 2).
 
 Derivative of a window of 8
 ---------------------------

@@ -992,6 +992,11 @@ and that has a later one would show the clear.
    * - ``window_top``, a new frame
      - winners at disparity 127 in windows at base 116 are edge winners
      - set
+   * - ``narrow`` 54 times, each a new frame cut after pixel (2, 2) by a
+       stripe start without ``s_pix_tlast`` 0 to 8 cycles later
+     - an edge winner at (2, 2) behind the ``LINE_ERROR`` event, read 5
+       ``hclk`` cycles after its output beat
+     - set each time, with ``LINE_ERROR`` set
 
 Derivative: window of 8
 -----------------------

@@ -427,6 +427,7 @@ Found on revision 1's own runs
        decode's ``nor2_2``, the ``o21ai_0`` of the pending request) broke
        the 0.75 ns slew limit at 23 pins, up to 1.223 ns at ss (run
        w8e1-a).
+     - medium
      - Spare buffers drive the flip-flops' long branches, a spare
        multiplexer tied high takes the pending request on a small input,
        and the low address term is formed from the port buffers.
@@ -564,6 +565,7 @@ Found on the new layouts' runs
        150 ps at tt, the last-violation stage put a buffer at each net's
        driver that took all its loads, and sign-off's frozen clock tree
        failed on 33 changed connections; one new pin stayed at 228 ps.
+     - medium
      - The ECO moves a new flip-flop to the middle of the flip-flops of a
        leaf net whose loads are all flip-flop clock pins (diodes aside),
        and falls back to any net with a flip-flop load only where a branch
@@ -588,3 +590,34 @@ Found on the new layouts' runs
        ``make signoff-eco2`` now runs sign-off after a failed own check and
        then fails, naming it.
      - the floorplan check on the final database (``eco_density``)
+
+Found on the repaired revisions
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Revision 2 put the frame's first edge winner on the status word of
+       the base events as bit 3, and a word starts only after the last
+       one's acknowledge has returned. An edge winner taken while a line
+       error's word was in flight set ``WINDOW_EDGE`` up to 2 ``pix_clk``
+       and 8 ``hclk`` cycles after its output beat, against 4 ``hclk``
+       cycles, so a driver that reads and clears the bit once a frame
+       could give a frame's edge winner to the next one. With a stripe
+       start g cycles after column 4 of input row 4, a read 5 ``hclk``
+       cycles after the output beat saw the bit in 1 of 6 tries for g = 5
+       and none for g = 6 and 7, on revision 2, the derivative and its
+       revision 1.
+     - medium
+     - The edge winner changes a toggle of its own, synchronized to
+       ``hclk`` apart from the word; the per-frame flag changes it at most
+       once a frame. The base events keep the word.
+     - bench ``test=w1c``, tries of ``narrow`` behind a line error (g = 0
+       to 8, six tries each): 6 of 6 for every g on all three designs

@@ -108,20 +108,17 @@ proc timer_pin {pin} {
   return $found
 }
 
+# Map the timer's net to the database's directly. Database names escape
+# the brackets of a generate scope but not those of a bus bit
+# (g_bank\[0\].u_bank.read_data[3]), so no one spelling finds every net.
 proc db_net_of {pin} {
-  global block
-  set found [timer_pin $pin]
-  set net [get_nets -of_objects $found]
+  set net [get_nets -of_objects [timer_pin $pin]]
   if {$net eq ""} {
     error "fix: $pin has no net"
   }
-  set name [get_full_name $net]
-  set found [$block findNet $name]
-  if {$found eq "NULL"} {
-    set found [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$found eq "NULL"} {
-    error "fix: no database net $name"
+  set found [sta::sta_to_db_net $net]
+  if {$found eq "NULL" || $found eq ""} {
+    error "fix: no database net [get_full_name $net]"
   }
   return $found
 }

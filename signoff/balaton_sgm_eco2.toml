@@ -61,7 +61,7 @@ reason = "the configuration and status requests and their acknowledges change on
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.window_edge_toggle"]
+from = ["u_regs.window_edge_toggle_reg"]
 reason = "the window-edge toggle changes at most once a frame, at the frame's first edge winner, and frames are many hclk cycles apart, so each level is held until it has crossed two stages"
 
 [[crossing]]

@@ -576,20 +576,21 @@ Found on the new layouts' runs
      - ECO 2 on the new base (run rep-eco2) legalized its new cells beside
        the register block's status logic, as the plan asks: 7 gates, 2
        flip-flops, 2 repair buffers and 10 antenna diodes went into one
-       50 um bin, which rose from 69% to 75% of cell area. The floorplan
+       50 um bin, which rose from 69% to 75% of cell area. ECO 1 had
+       already put 10 hold buffers there (64.6% in the base). The floorplan
        check holds every bin that holds the aggregator's, winner's or
        register block's flip-flops to 70% on every final database, and
-       failed there; the ECO's placement does not look at bin density.
-     - open. A rule that moves a new cell whose bin would pass 65% into
-       the nearest bin with room (``flow/trials/eco_bin_density.patch``,
-       not in the build) kept ECO 2's own cells out of the bin in a trial
-       (run y5-trial: 69.3% after round 1), but round 2's repair buffers
-       and 18 antenna diodes took it to 71.7%; the bin already holds 68.6%
-       after ECO 1, so ECO 1 must keep it lower too, and the diodes need
-       room. A change of the ECO script makes every ECO run again.
-       ``make signoff-eco2`` now runs sign-off after a failed own check and
-       then fails, naming it.
-     - the floorplan check on the final database (``eco_density``)
+       failed there.
+     - medium
+     - Before legalizing, every ECO counts each bin's cell area as the
+       check does and moves a new cell, the patch's own or a repair
+       buffer, whose bin would pass 65% to the nearest bin with room,
+       leaving 5 points for antenna diodes. A trial that moved only the
+       patch's own cells at their first placement (run y5-trial) left the
+       bin at 71.7%.
+     - the floorplan check on every final database: the densest bin at
+       67% after ECO 1, 68% after ECO 2 and 66% in the derivative's
+       revision 1 (runs rel16 and rel16w2)
 
 Found on the repaired revisions
 -------------------------------

@@ -561,27 +561,26 @@ window of 8").
 ``make signoff-w8`` writes the derivative's views into ``build/w8/views``,
 its layout into ``build/w8/gds/balaton_sgm_w8.gds`` and its scan chains into
 ``build/w8/scan/chains.txt``, with the same files as the base's under the
-derivative's name. Run w8-rel4 (one ``make signoff-w8`` from an empty build
-folder at commit b0e8bb7) wrote them and ended SIGNOFF PASS on the final
-database; the earlier runs w8-rel and w8-rel3 gave the same figures. Its
-figures for the top:
+derivative's name. Run rel16w2 (``make signoff-w8`` from an empty build
+folder, see the README) wrote them and ended SIGNOFF PASS on the final
+database. Its figures for the top:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value (run w8-rel4)
+     - Value (run rel16w2)
    * - Mean insertion delay at ss, at the flip-flop and SRAM clock pins
-     - ``pix_clk`` 4.317 ns, ``hclk`` 1.742 ns (tt: 2.439 and 0.967 ns;
-       ff: 1.610 and 0.649 ns)
+     - ``pix_clk`` 4.212 ns, ``hclk`` 1.672 ns (tt: 2.376 and 0.925 ns;
+       ff: 1.563 and 0.619 ns)
    * - Setup and hold inside the block, all corners, both modes
-     - +0.117 ns and +0.098 ns
+     - +0.199 ns and +0.101 ns
    * - Power at tt on the workload
-     - 141.66 mW, the SRAMs from their typical view
+     - 141.15 mW, the SRAMs from their typical view
    * - IR drop, static, fed at the met5 supply pins
-     - 0.198% on ``VPWR``, 0.196% on ``VGND``
+     - 0.199% at most, on either rail
    * - Scan chains
-     - 1415, 1415, 1415, 1414 and 1414 flip-flops on ``pix_clk``, 118 on
+     - 1417, 1417, 1417, 1416 and 1416 flip-flops on ``pix_clk``, 112 on
        ``hclk``; the 345 spare cells' flip-flops are in them
    * - Spare cells
      - 345 in 34 clusters near the aggregator, winner, register block and
@@ -594,14 +593,13 @@ Derivative revision 1
 Revision 1 of the derivative (``balaton_sgm_w8_eco1``) adds the register
 ``EDGE_RULE`` at 0x014. Its bit ``EDGE_VALID`` gives back the base's invalid
 rule for a winner at either end of its window, so the same silicon serves
-either decision on revision 2's rule. In release 1.2 the revision is a
-change in metal of release 1.1's final database; with the mended RTL it is
-an ECO of the derivative's new final database, which keeps its ports, pins,
-pin order and outline. Either way it is a drop-in for ``balaton_sgm_w8``.
-The top module, cell, LEF macro, GDS structure and library names stay
-``balaton_sgm_w8``, and the abstract, pins, pin order and port budgets are
-those of release 1.1. Only its sign-off configuration carries the name
-``balaton_sgm_w8_eco1``.
+either decision on revision 2's rule. It is an ECO of the derivative's final
+database, which keeps its ports, pins, pin order and outline, so it is a
+drop-in for ``balaton_sgm_w8``. The top module, cell, LEF macro, GDS
+structure and library names stay ``balaton_sgm_w8``, and the abstract,
+pins, pin order and port budgets are the derivative's. Only its sign-off
+configuration carries the name ``balaton_sgm_w8_eco1``. Release 1.2 made
+the same revision in metal from release 1.1's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -650,59 +648,45 @@ and 0 on release 1.1.
 
 ``make signoff-w8`` builds the revision after the derivative. It writes the
 revision's views into ``build/w8/eco1/views``, with the file names of the
-derivative's, and its layout into ``build/w8/eco1/gds/balaton_sgm_w8.gds``.
-The scan chains are release 1.1's (``build/w8/scan/chains.txt``), because
-the spare flip-flops keep their places in them. The revision's RTL checks
-are given in the test plan, section "Derivative revision 1". The release
-run that signs the revision off is given in the README, section "Release
-1.2".
+derivative's, its layout into ``build/w8/eco1/gds/balaton_sgm_w8.gds`` and
+its scan chains into ``build/w8/eco1/chains.txt``, where the ECO's new
+flip-flops join the chains of their clocks. The revision's RTL checks are
+given in the test plan, section "Derivative revision 1", and the README
+names the run that signs it off.
 
-The revision's views differ from release 1.1's as follows, compared file by
-file in run w8e1-b:
+The revision's views differ from the derivative's as follows, compared file
+by file in run rel16w2:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Against release 1.1
+     - Against the derivative
    * - abstract LEF
      - the same, byte for byte
    * - SDC of both modes
      - the same, byte for byte
    * - Liberty, three corners
-     - every pin and arc of release 1.1 is kept. ``hresetn`` gains setup
-       and hold checks on its falling edge against ``hclk``, because it now
-       also feeds synchronous resets. The setup and hold values of the bus
-       inputs grow by up to 0.31 ns at ss and 0.13 ns at ff (``haddr[3]``),
-       since the new decode loads their nets, and ``hwdata[0]``'s by up to
-       0.05 ns. Output delays change by less than 3 ps.
+     - the same pins and arcs, with timing values of the revision's
+       layout
    * - netlist
-     - the revision's, with the rewired spare cells
+     - the revision's, with the ECO's cells
 
 Status
 ------
 
-The figures in this guide come from the runs named with them. Release 1.0
-holds three revisions, each signed off by the whole ``signoff run`` on its
-final database (SIGNOFF PASS): the base on run fix-2, revision 1 on run
-eco1-d (the ECO script on fix-2) and revision 2 on run eco2-a (the same
-script on eco1-d's final database). Their views and layouts are those of
-these runs. One ``make signoff`` from an empty build folder (run rel-1,
-commit 0b13b7a) rebuilt all three byte for byte and ended SIGNOFF PASS on
-each. At commit f021252, ``make signoff`` in the same folder (run rel-1b)
-rewrote the views with the abstract described under "Outline and pins"
-(the other views unchanged) and ran sign-off again, with the kit's density
-rules added: SIGNOFF PASS on each revision. The sign-off pending list has no
-row. Release 1.1 adds the derivative ``balaton_sgm_w8``, signed off by run
-w8-rel4 (one ``make signoff-w8`` from an empty build folder at commit
-b0e8bb7); its views and layout are those of that run.
-
-These releases hold the faults mended after release 1.2 (the design
-review's rows X1 to X5). The mended RTL changes the stream rules of the
-prediction intake (ceil(Y / 8) block rows for every stripe, see "Errors" in
-the interface) and the status crossing's latency, and the views of its new
-layouts replace those above once each is signed off. The derivative's new
-layout is signed off (run rep-w8); the others are not yet.
+The figures in this guide come from the runs named with them. The views
+and layouts handed off at this commit are those of two release runs from
+empty build folders: run rel16 (``make -j3 signoff``) built the base and its
+two revisions, and run rel16w2 (``make signoff-w8``) the derivative and its
+revision 1. Each design ended SIGNOFF PASS with the project's own scripts
+passing, and the sign-off pending list has no row. These layouts replace
+those of releases 1.0 to 1.2, which hold the faults mended since (the
+design review's rows X1 to X5 and Z1). The mended RTL changes the stream
+rules of the prediction intake (ceil(Y / 8) block rows for every stripe, see
+"Errors" in the interface) and the latency of the status bits (the
+specification's "Status crossing" and, for ``WINDOW_EDGE``, "Revision 2:
+window-edge rejection"). The README names the commits of both runs.
 
 Revision 1's edge-aware penalty awaits the customer's validation; leave
 ``EDGE_THRESHOLD`` at its reset value of 255, which disables it. Revision 2's

@@ -14,61 +14,61 @@ balaton_sgm,synth_cells,47677
 balaton_sgm,timed_endpoints,34356
 balaton_sgm,wire_length_um,3.63451e+06
 balaton_sgm_eco1,bench_pixels_per_clock,1
-balaton_sgm_eco1,cell_area_um2,580484
+balaton_sgm_eco1,cell_area_um2,580493
 balaton_sgm_eco1,core_area_um2,8.00999e+06
 balaton_sgm_eco1,die_area_um2,8.1397e+06
 balaton_sgm_eco1,excepted_endpoints,92
 balaton_sgm_eco1,exceptions,13
-balaton_sgm_eco1,hold_slack_ns,0.097586
+balaton_sgm_eco1,hold_slack_ns,0.096116
 balaton_sgm_eco1,max_delays_ns,53.24
 balaton_sgm_eco1,period_ns,12.12
-balaton_sgm_eco1,power_mw,181.613
-balaton_sgm_eco1,setup_slack_ns,0.035893
+balaton_sgm_eco1,power_mw,181.61
+balaton_sgm_eco1,setup_slack_ns,0.043173
 balaton_sgm_eco1,synth_cells,47318
 balaton_sgm_eco1,timed_endpoints,34530
-balaton_sgm_eco1,wire_length_um,3.6992e+06
+balaton_sgm_eco1,wire_length_um,3.69995e+06
 balaton_sgm_eco2,bench_pixels_per_clock,1
-balaton_sgm_eco2,cell_area_um2,581114
+balaton_sgm_eco2,cell_area_um2,581275
 balaton_sgm_eco2,core_area_um2,8.00999e+06
 balaton_sgm_eco2,die_area_um2,8.1397e+06
 balaton_sgm_eco2,excepted_endpoints,94
 balaton_sgm_eco2,exceptions,13
-balaton_sgm_eco2,hold_slack_ns,0.0976
+balaton_sgm_eco2,hold_slack_ns,0.101408
 balaton_sgm_eco2,max_delays_ns,53.24
 balaton_sgm_eco2,period_ns,12.12
-balaton_sgm_eco2,power_mw,181.599
-balaton_sgm_eco2,setup_slack_ns,0.036392
-balaton_sgm_eco2,synth_cells,47361
-balaton_sgm_eco2,timed_endpoints,34549
-balaton_sgm_eco2,wire_length_um,3.71506e+06
+balaton_sgm_eco2,power_mw,181.598
+balaton_sgm_eco2,setup_slack_ns,0.043602
+balaton_sgm_eco2,synth_cells,47377
+balaton_sgm_eco2,timed_endpoints,34560
+balaton_sgm_eco2,wire_length_um,3.71348e+06
 balaton_sgm_w8,bench_pixels_per_clock,1
-balaton_sgm_w8,cell_area_um2,444011
+balaton_sgm_w8,cell_area_um2,442293
 balaton_sgm_w8,core_area_um2,6.34433e+06
 balaton_sgm_w8,die_area_um2,6.46054e+06
-balaton_sgm_w8,excepted_endpoints,118
+balaton_sgm_w8,excepted_endpoints,132
 balaton_sgm_w8,exceptions,13
-balaton_sgm_w8,hold_slack_ns,0.10104
+balaton_sgm_w8,hold_slack_ns,0.100583
 balaton_sgm_w8,max_delays_ns,53.24
 balaton_sgm_w8,period_ns,12.12
-balaton_sgm_w8,power_mw,141.549
-balaton_sgm_w8,setup_slack_ns,0.060787
+balaton_sgm_w8,power_mw,141.146
+balaton_sgm_w8,setup_slack_ns,0.198909
 balaton_sgm_w8,synth_cells,34084
-balaton_sgm_w8,timed_endpoints,30637
-balaton_sgm_w8,wire_length_um,2.57572e+06
+balaton_sgm_w8,timed_endpoints,30655
+balaton_sgm_w8,wire_length_um,2.57735e+06
 balaton_sgm_w8_eco1,bench_pixels_per_clock,1
-balaton_sgm_w8_eco1,cell_area_um2,444443
+balaton_sgm_w8_eco1,cell_area_um2,442715
 balaton_sgm_w8_eco1,core_area_um2,6.34433e+06
 balaton_sgm_w8_eco1,die_area_um2,6.46054e+06
-balaton_sgm_w8_eco1,excepted_endpoints,120
+balaton_sgm_w8_eco1,excepted_endpoints,134
 balaton_sgm_w8_eco1,exceptions,13
-balaton_sgm_w8_eco1,hold_slack_ns,0.10104
+balaton_sgm_w8_eco1,hold_slack_ns,0.098877
 balaton_sgm_w8_eco1,max_delays_ns,53.24
 balaton_sgm_w8_eco1,period_ns,12.12
-balaton_sgm_w8_eco1,power_mw,141.593
-balaton_sgm_w8_eco1,setup_slack_ns,0.060787
-balaton_sgm_w8_eco1,synth_cells,34133
-balaton_sgm_w8_eco1,timed_endpoints,30661
-balaton_sgm_w8_eco1,wire_length_um,2.58352e+06
+balaton_sgm_w8_eco1,power_mw,141.176
+balaton_sgm_w8_eco1,setup_slack_ns,0.198909
+balaton_sgm_w8_eco1,synth_cells,34140
+balaton_sgm_w8_eco1,timed_endpoints,30679
+balaton_sgm_w8_eco1,wire_length_um,2.58503e+06
 balaton_sgm_w8_spare,bench_pixels_per_clock,1
 balaton_sgm_w8_spare,cell_area_um2,443823
 balaton_sgm_w8_spare,core_area_um2,6.34433e+06

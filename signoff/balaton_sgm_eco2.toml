@@ -102,12 +102,15 @@ start = "build/eco1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list: begin (written by make eco2-except, see flow/frozen_except.tcl)
 except = [
-  "u_regs.status_flags[3]_reg", "u_regs.status_pending[3]_reg", "u_regs.status_send[3]_reg",
-  "u_regs.window_edge_seen_reg",
-  "_63150_", "_74403_", "eco1_gate_352", "eco1_gate_356",
-  "_74391_", "eco1_gate_88", "u_aggregator.u_winner.s9_position[3]_reg", "wire25037",
+  "u_regs.status_flags[3]_reg", "u_regs.u_window_edge_sync.first_stage_reg",
+  "u_regs.u_window_edge_sync.q_reg", "u_regs.window_edge_seen_reg", "u_regs.window_edge_taken_reg",
+  "u_regs.window_edge_toggle_reg",
+  "_63150_", "_74402_", "eco1_gate_352", "eco1_gate_356",
+  "_64862_", "eco1_gate_196", "eco1_gate_310", "eco1_gate_88", "place15347",
+  "u_aggregator.u_winner.s9_position[3]_reg", "u_regs.edge_threshold[1]_reg",
+  "u_regs.edge_threshold[4]_reg", "wire25035",
 ]
-reason = "Written by flow/frozen_except.tcl from the revision's run: 4 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 4 gates of the replaced cones are swept, and 4 existing cells were moved by the repair's legalization or to make room."
+reason = "Written by flow/frozen_except.tcl from the revision's run: 6 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 4 gates of the replaced cones are swept, and 9 existing cells were moved by the repair's legalization or to make room."
 # except list: end
 
 [[goal]]

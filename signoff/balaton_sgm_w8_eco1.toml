@@ -23,11 +23,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_regs.cfg_edge_valid_reg", "u_regs.edge_valid_reg", "u_regs.read_edge_rule_reg",
   "u_regs.taken_edge_valid_reg", "u_regs.transfer_edge_valid_reg", "u_regs.write_edge_rule_reg",
-  "_41297_", "_49149_", "_49150_", "_49151_", "_49152_", "_49272_", "_49273_", "place14638",
-  "place9778",
-  "_49267_", "_49309_", "place11693",
+  "_41296_", "_49150_", "_49151_", "_49152_", "_49153_", "_49258_", "_49259_",
+  "_49257_", "_49282_",
 ]
-reason = "Written by flow/frozen_except.tcl from the revision's run: 6 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 9 gates of the replaced cones are swept, and 3 existing cells were moved by the repair's legalization or to make room."
+reason = "Written by flow/frozen_except.tcl from the revision's run: 6 new flip-flops and clock gates are new sinks on existing clock leaves, 0 new buffers drive clock pins (the last-violation stage buffers clock leaf nets whose routed wire breaks the slew limit), 7 gates of the replaced cones are swept, and 2 existing cells were moved by the repair's legalization or to make room."
 # except list: end
 
 [[goal]]

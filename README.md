@@ -94,7 +94,7 @@ density"):
 | --- | --- | --- |
 | A stripe that ended before its input row 2 (aborted, 1 or 2 lines, a stripe start with `s_pix_tlast`) or a late row 0 left its block rows to the next stripe and every later one, with no flag | the intake counts stripe starts on both streams and discards the rows of a stripe that has ended; the DMA sends ceil(Y / 8) block rows for every stripe (specification, "Block-row intake") | all |
 | Two status events of one kind on adjacent `pix_clk` edges cancelled in the toggle crossing | pending bits and a held status word under a two-phase request and acknowledge (specification, "Status crossing") | all |
-| With that repair, revision 2's `WINDOW_EDGE` rode on the status word and waited behind a word in flight, up to 8 `hclk` cycles after its output beat | a toggle crossing of its own for the frame's first edge winner, set at most 4 `hclk` cycles after its output beat again (specification, "Revision 2: window-edge rejection") | revision 2, the derivative and its revision 1 |
+| With that repair, revision 2's `WINDOW_EDGE` rode on the status word and waited behind a word in flight, up to 2 `pix_clk` and 8 `hclk` cycles after its output beat | a toggle crossing of its own for the frame's first edge winner, set at most 4 `hclk` cycles after its output beat again (specification, "Revision 2: window-edge rejection") | revision 2, the derivative and its revision 1 |
 | The edge-aware penalty left P2 whole at the first output column | P2 is halved wherever the step to the left neighbor exceeds the threshold, from x = 2 | revisions 1 and 2, the derivative and its revision 1 |
 | The hand-off shift SDC carried the functional mode's exceptions between the clocks, and closure measured shift hold with them | each mode's SDC is written in a session of its own and compared with the mode read alone (`flow/sdc_compare.tcl`); closure measures shift in a session of its own (`flow/measure.tcl`) | all |
 | The synthesis size guard allowed three times the plan | 1.5 times the plan, 54,000 logic cells | all |
@@ -142,7 +142,9 @@ moved, added or resized none. Its script and release 1.1's digest
 tree outside the build and CI, and run at commit 1cd3836 (`make
 signoff-w8` there); the metal change works on release 1.1's database
 alone, so the derivative's revision 1 is now an ECO of the derivative's
-final database. The figures of these releases are in the runs record
+final database. The metal-only trial with the spare cells (`make
+w8-spare-trial`, `flow/spare_eco.tcl`, run w8-spare-2 at a179448) belongs
+to no release. The figures of these releases are in the runs record
 (`runs/runs.rst`), with the tables of each release run.
 
 ## Targets and results
